@@ -1,0 +1,550 @@
+Seremban-BDS interface
+======================
+
+Seremban-BDS (``seremban_bds``) is the PDCCH blind-decode candidate scheduler.
+A demapper writes the REGs of a monitoring occasion into one of two occasion
+buffers, the host configures and arms that buffer through the register port,
+and the block then sends each surviving candidate to one of two polar list
+decoders as a header beat followed by its rate-recovered rows. The decoders
+answer with a CRC result for each candidate. This page gives everything that
+is seen at the ports and registers.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clk``
+     - in
+     - main clock, 983.04 MHz, every interface but the register port
+   * - ``rst_n``
+     - in
+     - active-low reset of the ``clk`` domain, asynchronous assertion
+   * - ``reg_clk``
+     - in
+     - register port clock, 122.88 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - active-low reset of the ``reg_clk`` domain, asynchronous assertion
+
+Each reset is taken through a two-flop synchronizer in its own domain. It
+asserts at once and is released on the second rising edge of its clock after
+the pin rises. A reset pulse of any width is seen.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Function
+   * - ``dm_valid``
+     - 1
+     - in
+     - ``clk``
+     - demapper beat valid
+   * - ``dm_ready``
+     - 1
+     - out
+     - ``clk``
+     - block accepts a beat; a beat transfers on a rising edge with both high
+   * - ``dm_data``
+     - 128
+     - in
+     - ``clk``
+     - one REG, see `Demapper beat`_
+   * - ``rb_data``
+     - 512
+     - out
+     - ``clk``
+     - row bus data, lane i in bits 8i+7 to 8i, shared by both decoders
+   * - ``rb_tag``
+     - 16
+     - out
+     - ``clk``
+     - row bus tag, see `Tag`_
+   * - ``rb_valid``
+     - 2
+     - out
+     - ``clk``
+     - bit d: the beat on ``rb_data`` and ``rb_tag`` is for decoder d
+   * - ``rb_ready``
+     - 2
+     - in
+     - ``clk``
+     - bit d: decoder d accepts a beat
+   * - ``res0_valid``, ``res1_valid``
+     - 1
+     - in
+     - ``clk``
+     - result of decoder 0 or 1 valid for one cycle (no back-pressure)
+   * - ``res0_data``, ``res1_data``
+     - 8
+     - in
+     - ``clk``
+     - result, see `Results`_
+   * - ``reg_req``
+     - 1
+     - in
+     - ``reg_clk``
+     - register request, four-phase
+   * - ``reg_write``
+     - 1
+     - in
+     - ``reg_clk``
+     - 1 for a write, held with ``reg_req``
+   * - ``reg_addr``
+     - 10
+     - in
+     - ``reg_clk``
+     - word address, held with ``reg_req``
+   * - ``reg_wdata``
+     - 32
+     - in
+     - ``reg_clk``
+     - write data, held with ``reg_req``
+   * - ``reg_ack``
+     - 1
+     - out
+     - ``reg_clk``
+     - register acknowledge, four-phase
+   * - ``reg_rdata``
+     - 32
+     - out
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high (0 after a write)
+   * - ``scan_en``
+     - 1
+     - in
+     - none
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 17
+     - in
+     - none
+     - scan chain inputs, 16 chains in ``clk`` and chain 16 in ``reg_clk``
+   * - ``scan_out``
+     - 17
+     - out
+     - none
+     - scan chain outputs; 0 in the RTL, connected by the scan stage
+
+Demapper beat
+-------------
+
+A beat carries one REG of one CCE. The demapper may send the REGs of an
+occasion in any order, and may pause at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 107:0
+     - 18 LLRs, LLR j in bits 6j+5 to 6j, two's complement, in transmission
+       order within the REG (LLR 0 first); a positive value favours bit 0
+   * - 115:108
+     - REG quality, unsigned
+   * - 118:116
+     - bank number n of the REG within its CCE (0 to 5)
+   * - 125:119
+     - CCE index (0 to 127)
+   * - 126
+     - occasion buffer (0 or 1)
+   * - 127
+     - last REG of the occasion
+
+REG numbering within a CCE
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a CORESET of D symbols (1, 2 or 3), every CCE j has 6/D REGs in each
+symbol l (0 to D-1). Let k be the rank of a REG in frequency among the REGs of
+CCE j in its symbol (0 for the lowest resource block). The demapper numbers the
+REG
+
+    n = (j * 6/D + l * 6/D + k) mod 6
+
+This puts the six REGs of a CCE in six different banks, and the REGs of
+consecutive CCEs within one symbol in consecutive banks. For D = 1 the bank is
+simply k.
+
+Beat handling
+~~~~~~~~~~~~~
+
+* A beat whose bank is 6 or 7, or whose CCE is at or beyond the N_CCE that
+  the buffer's configuration set holds when the beat is taken, is dropped and
+  counted in ``CNT_DROPPED_BEATS``. It still ends the occasion if bit 127 is
+  set.
+* The first beat to a CCE of a buffer loads its quality sum, and later beats
+  to the same CCE add to it, saturating at 2047.
+* A beat for a buffer that is not free (its last REG already arrived and the
+  occasion has not been released) waits in the two-entry input buffer.
+  ``dm_ready`` is low while both entries are full. A waiting beat also holds
+  back the beats behind it, so the demapper should fill the buffers
+  alternately.
+* A beat for a free buffer is written to the CCE store in the cycle after it
+  leaves the input buffer. The write takes the bank's SRAM port, and a read of
+  the same bank in that cycle is repeated in the next cycle (demapper writes
+  win).
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held, the block
+raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and
+the block drops ``reg_ack``. The host must not raise ``reg_req`` again before
+``reg_ack`` has fallen. An access takes about 6 ``reg_clk`` cycles from
+``reg_req`` to ``reg_ack``. Every address holds one 32-bit word; bits not
+listed read as 0 and ignore writes. A read of an unlisted address returns 0.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x000
+     - ``ID``
+     - R
+     - 31:0 constant 0x42445301
+   * - 0x001
+     - ``DRAIN``
+     - RW
+     - 15:0 cycles that dispatch waits after a ``clk`` reset (reset value 2048)
+   * - 0x002
+     - ``STATUS``
+     - R
+     - 0 set 0 armed, 1 set 1 armed, 2 buffer 0 filled, 3 buffer 1 filled,
+       4 buffer 0 active, 5 buffer 1 active, 6 draining, 7 limit tripped in
+       the active occasion
+   * - 0x004
+     - ``CNT_DROPPED_BEATS``
+     - R, write clears
+     - 15:0 beats dropped for bank or CCE range
+   * - 0x005
+     - ``CNT_IGNORED_WRITES``
+     - R, write clears
+     - 15:0 register writes to an armed set that were ignored
+   * - 0x006
+     - ``CNT_DROPPED_OCCASIONS``
+     - R, write clears
+     - 15:0 occasions dropped because the beat count was not 6 N_CCE
+   * - 0x007
+     - ``CNT_TABLE_OVERFLOW``
+     - R, write clears
+     - 15:0 candidates that fell out of a full candidate table
+   * - 0x008
+     - ``CNT_STALE_RESULTS``
+     - R, write clears
+     - 15:0 results for a candidate that was not awaiting one
+   * - 0x009
+     - ``CNT_OCCASIONS``
+     - R, write clears
+     - 15:0 occasions released after enumeration
+   * - 0x00A
+     - ``CNT_HEADERS``
+     - R, write clears
+     - 15:0 header beats accepted by a decoder
+   * - 0x00B
+     - ``CNT_FOUND``
+     - R, write clears
+     - 15:0 results with the CRC pass bit set that were charged
+   * - 0x00C
+     - ``CNT_ABORTS``
+     - R, write clears
+     - 15:0 occasions in which a limit tripped
+   * - 0x00E
+     - ``L16_READS``
+     - R, write clears
+     - 7:0 largest read-cycle count of a level-16 candidate that saw no
+       demapper write, 15:8 largest read-cycle count of any level-16 candidate
+
+Counters saturate at 0xFFFF. A write of any value to a counter clears it.
+
+Configuration sets
+~~~~~~~~~~~~~~~~~~
+
+Set b (0 or 1) configures occasion buffer b and starts at base 0x100 * (b + 1).
+While the set's arm bit is 1, writes to the set are ignored and counted in
+``CNT_IGNORED_WRITES``. Reads always return the stored values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Bits
+   * - 0x00
+     - ``CORESET``
+     - 7:0 N_CCE (1 to 128), 14:8 slot number n (0 to 79), 17:16 duration D
+       (1 to 3), 23:20 CORESET index p (0 to 11)
+   * - 0x01
+     - ``MAPPING``
+     - 0 interleaved, 2:1 REG bundle size L_B (0: 2, 1: 3, 2: 6), 4:3
+       interleaver size R (0: 2, 1: 3, 2: 6), 24:16 shift index n_shift
+       (0 to 274)
+   * - 0x02
+     - ``LIMITS``
+     - 7:0 blind-decode limit, 15:8 CCE limit, 23:16 found-DCI limit
+   * - 0x03
+     - ``ARM``
+     - 0 arm bit; writing 1 arms the set, writing 0 does nothing; cleared at
+       release and by a ``clk`` reset
+   * - 0x10 + 4s
+     - ``SS_CONFIG`` of search space s (0 to 7)
+     - 0 enabled, 1 type (0 common, 1 UE-specific), 4:2 priority (7 is
+       dispatched first), 10:8 n_CI, 23:16 DCI payload size A (12 to 140)
+   * - 0x11 + 4s
+     - ``SS_RNTI``
+     - 15:0 RNTI, used for hashing (UE-specific only) and for the CRC;
+       31:16 scrambling n_RNTI (the C-RNTI or 0)
+   * - 0x12 + 4s
+     - ``SS_SCRAMBLING_ID``
+     - 9:0 scrambling identity n_ID (0 to 1023)
+   * - 0x13 + 4s
+     - ``SS_CANDIDATES``
+     - 3:0, 7:4, 11:8, 15:12, 19:16 candidates M at levels 1, 2, 4, 8 and 16
+       (0 to 8)
+
+A non-interleaved CORESET uses bundles of 6 whatever ``MAPPING`` holds. An
+interleaved one needs L_B of 2 or 6 for D = 1 and of D or 6 otherwise, and
+N_CCE * 6 / (L_B * R) must be whole. Other settings give undefined candidate
+orders but never stall the block.
+
+Occasion flow
+-------------
+
+A buffer is free, filled (its last REG has arrived), active (enumerated and
+dispatched) and released back to free.
+
+1. The host writes set b and writes its ``ARM`` register last.
+2. The demapper writes the REGs of buffer b. The beat with bit 127 set fills
+   the buffer.
+3. When a buffer is filled and its set armed, and no other occasion is
+   active, it becomes active. If both are ready, the one filled first goes
+   first. If the buffer did not receive exactly 6 N_CCE accepted beats, the
+   occasion is dropped, counted in ``CNT_DROPPED_OCCASIONS``, and released at
+   once.
+4. The enumerator computes the candidates of every enabled search space, in
+   the order search space 0 to 7, level 1 to 16, candidate m = 0 to M-1:
+
+   * Y = 0 for a common search space. For a UE-specific one,
+     Y(-1) is the RNTI and Y(k) = (A_p Y(k-1)) mod 65537 for k = 0 to n, with
+     A_p = 39827, 39829 or 39839 for p mod 3 = 0, 1 or 2 (38.213 10.1).
+   * first CCE = L ((Y + floor(m N_CCE / (L M)) + n_CI) mod floor(N_CCE / L)).
+     A level with L above N_CCE gives no candidate.
+   * quality = the sum of the quality sums of its L CCEs.
+
+5. Each candidate is inserted into the candidate table of 48 entries
+   (``CANDIDATES``), sorted by higher priority, then higher quality, then
+   earlier enumeration. A candidate with the same first CCE, level, scrambling
+   pair (n_RNTI, n_ID) and payload size A as an entry is merged into it: the
+   entry takes the higher priority (moving up if needed), keeps its earlier
+   place among equals, and adds the search space to its search-space mask.
+   When the table is full, the lowest of the entries and the new candidate
+   falls out and is counted in ``CNT_TABLE_OVERFLOW``.
+6. Dispatch takes the entries from the top. The candidate index is the
+   entry's rank in the finished table (0 first). For each candidate it
+   computes K = A + 24, E = 108 L, N by 38.212 5.3.1 (n_min 5, n_max 9,
+   R_min 1/8), the mode (repetition when E >= N, else puncturing when
+   K / E <= 7/16, else shortening), and c_init =
+   (n_RNTI 2^16 + n_ID) mod 2^31.
+7. Dispatch charges the candidate before its header: one blind decode, and
+   each of its CCEs not charged before in this occasion. If either count
+   would then exceed its limit, that limit trips. Each CRC pass charges one
+   found DCI, and the found count trips its limit when it reaches it. A
+   limit of 0 trips when the occasion becomes active.
+8. A tripped limit closes the candidate that tripped it and every candidate
+   not yet sent, and cuts the candidate on the row bus (see `Abort`_).
+9. The occasion is released when every entry has been sent or closed and no
+   sent candidate awaits its result. Release clears the arm bit and frees the
+   buffer, and counts ``CNT_OCCASIONS``.
+
+Decoder choice
+~~~~~~~~~~~~~~
+
+A decoder is free when no candidate is being sent to it and no candidate that
+it received awaits its result. A candidate goes to decoder 0 if it is free,
+else to decoder 1 if it is free, else it waits.
+
+Row bus
+-------
+
+Each candidate is sent as one header beat and then N/64 row beats, all with
+the same ``rb_valid`` bit. At most one ``rb_valid`` bit is high. A beat
+transfers on a rising edge where ``rb_valid[d]`` and ``rb_ready[d]`` are both
+high. Once raised, ``rb_valid`` and the beat stay until the beat transfers,
+except when an abort or a ``clk`` reset withdraws them. Beats of one candidate
+can be separated by idle cycles.
+
+Header beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rb_data`` bits
+     - Field
+   * - 5:0
+     - candidate index
+   * - 6
+     - occasion buffer
+   * - 9:7
+     - level code (0 to 4 for L = 1, 2, 4, 8, 16)
+   * - 16:10
+     - first CCE
+   * - 27:17
+     - E
+   * - 31:28
+     - log2 N (7, 8 or 9)
+   * - 40:32
+     - K
+   * - 42:41
+     - mode (0 repetition, 1 puncturing, 2 shortening)
+   * - 50:43
+     - search-space mask (bit s: search space s shares the candidate)
+   * - 64+16s+15 to 64+16s
+     - RNTI of search space s where its mask bit is set, else 0
+   * - 222:192
+     - c_init
+   * - all others
+     - 0
+
+Row beat
+~~~~~~~~
+
+Row r of a candidate carries the rate-recovered LLRs y(64r) to y(64r+63), y
+being the sub-block interleaver's output order of 38.212 5.4.1.1. Lane i
+(``rb_data`` bits 8i+7 to 8i) holds y(64r+i), two's complement, from -127 to
++127. With e(k) the k-th received LLR of the candidate (k = 0 to E-1) and
+c(k) the Gold sequence of 38.211 5.2.1 with c_init above, the descrambled
+value is d(k) = -e(k) where c(k) is 1, else e(k). Then:
+
+* repetition (E >= N): y(j) is the saturating sum of d(j), d(j+N), d(j+2N)
+  and so on, added in increasing k, each step saturating at +/-127.
+* puncturing: with P = N - E, y(j) = 0 for j < P and y(j) = d(j-P) above.
+* shortening: y(j) = d(j) for j < E and +127 from E to N-1.
+
+The received LLR order e follows 38.211 7.3.2.5: the candidate's REGs sorted
+first by symbol and then by frequency, each REG's 18 LLRs in order. The REGs
+of a CCE and the CCEs' REG bundles follow 38.211 7.3.2.2, with the
+interleaver of ``MAPPING``.
+
+Tag
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rb_tag`` bits
+     - Header beat
+     - Row beat
+   * - 5:0
+     - candidate index
+     - candidate index
+   * - 6
+     - occasion buffer
+     - occasion buffer
+   * - 11:7
+     - 0
+     - first sub-block index of the row, 64r * 32 / N
+   * - 13:12
+     - 0
+     - mode
+   * - 14
+     - 0
+     - 1 on the last row
+   * - 15
+     - 1
+     - 0
+
+Results
+-------
+
+``resN_data`` carries bit 7 CRC pass, bit 6 occasion buffer and bits 5:0 the
+candidate index. A result applies to the candidate of that index in that
+buffer if the buffer is active and the candidate awaits a result, that is,
+its last row has transferred and no result came for it yet. Any other result
+is stale: it is counted in ``CNT_STALE_RESULTS`` and changes nothing. Both
+ports can be valid in one cycle. Both results are then applied together, and
+two passes add two to the found count.
+
+Abort
+-----
+
+When a limit trips, the candidate on the row bus (header sent, last row not
+yet transferred) is cut: its ``rb_valid`` falls and no more of its beats are
+sent. ``rb_valid`` is low at the latest in the fifth cycle after the cycle in
+which the tripping result is valid at ``res0_valid`` or ``res1_valid``, even
+while the output stage is stalled by ``rb_ready``. A cut candidate receives no
+result from a decoder that follows this interface: the decoder discards a
+partial candidate when the next header arrives. A result that still comes for
+it is stale.
+
+Reset of one domain
+-------------------
+
+``clk`` reset (``rst_n`` low):
+
+* ``dm_ready`` and ``rb_valid`` fall in the same cycle as ``rst_n``, without
+  waiting for a clock edge.
+* The occasion state, candidate table, limits, counters, quality sums, arm
+  bits and the row bus are cleared, and both occasion buffers are free. The
+  configuration registers other than the arm bits return to 0, and
+  ``DRAIN`` to 2048.
+* After the release, dispatch waits ``DRAIN`` cycles, so that results of
+  candidates sent before the reset arrive while nothing awaits them and are
+  counted as stale. A demapper beat and a register access are taken in the
+  first cycle after the release.
+* A register access that the core had not acknowledged when the reset
+  asserted is performed after the release. A write may then take effect
+  twice, with the same result.
+
+``reg_clk`` reset (``reg_rst_n`` low):
+
+* ``reg_ack`` falls in the same cycle as ``reg_rst_n``, and ``reg_rdata``
+  is cleared at the next edge.
+* Only the port side of the handshake is cleared. A write that the core had
+  already performed stays done. A request raised in the first cycle after
+  the release is served.
+
+Ordering and collisions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - demapper write and window read of the same bank in one cycle
+     - the write is done, the read is repeated in the next cycle
+   * - both result ports valid in one cycle
+     - both are applied together; the order is free
+   * - register write to an armed set
+     - ignored and counted
+   * - ``ARM`` write of 1 to an armed set
+     - ignored and counted
+   * - result for a released buffer or a candidate not awaiting
+     - stale, counted, no effect
+   * - abort while the output stage is stalled by ``rb_ready``
+     - ``rb_valid`` falls within 5 cycles all the same, and the held beat is
+       dropped
+   * - result for the candidate on the bus (last row not transferred)
+     - stale
+   * - beat for a buffer that is filled or active
+     - waits in the input buffer until release
+   * - host write of a counter while it counts
+     - the write wins; the event of that cycle is lost
