@@ -1,0 +1,43 @@
+from bds_model import Coreset, reg_bank, reg_list
+
+
+def test_design_review_interleaver():
+    # bundles of 6 are whole CCEs, C = 4 columns, f(j) = 4 (j mod 2) + j div 2 = 0, 4, 1, 5
+    regs = reg_list(Coreset(8, 0, 1, 0, True, 6, 2, 0), 4, 0)
+    assert [cce for cce, _, _, _ in regs[::6]] == [0, 2, 1, 3]
+    assert [rb for _, _, _, rb in regs] == list(range(12)) + list(range(24, 36))
+    assert [bank for _, bank, _, _ in regs] == list(range(6)) * 4
+
+
+def test_bank_numbering():
+    assert reg_bank(Coreset(128, 0, 3, 0, False), 5, 2, 1) == 3
+    assert reg_bank(Coreset(128, 0, 2, 0, False), 1, 1, 2) == 2
+    assert [reg_bank(Coreset(128, 0, 1, 0, False), 7, 0, k) for k in range(6)] == list(range(6))
+    for duration in (1, 2, 3):
+        for interleaved, bundle in ((False, 6), (True, 6), (True, duration if duration > 1 else 2)):
+            coreset = Coreset(24, 0, duration, 0, interleaved, bundle, 3, 5)
+            for cce in range(24):
+                assert sorted(bank for _, bank, _, _ in reg_list(coreset, 1, cce)) == list(range(6))
+
+
+def test_two_symbols_symbol_first():
+    regs = reg_list(Coreset(16, 0, 2, 0, False), 2, 0)
+    assert [symbol for _, _, symbol, _ in regs] == [0] * 6 + [1] * 6
+    assert [rb for _, _, _, rb in regs] == list(range(6)) * 2
+    assert [cce for cce, _, _, _ in regs] == [0, 0, 0, 1, 1, 1] * 2
+    assert [bank for _, bank, _, _ in regs] == [0, 1, 2, 3, 4, 5, 3, 4, 5, 0, 1, 2]
+
+
+def test_two_symbols_bundles_of_two():
+    # 6 bundles of one resource block in both symbols, C = 3, f(x) = 3 (x mod 2) + x div 2 + shift
+    regs = reg_list(Coreset(2, 0, 2, 0, True, 2, 2, 0), 2, 0)
+    assert [(cce, rb) for cce, _, _, rb in regs[:6]] == [(0, 0), (0, 1), (1, 2), (0, 3), (1, 4), (1, 5)]
+    assert [bank for _, bank, _, _ in regs] == [0, 1, 3, 2, 4, 5, 3, 4, 0, 5, 1, 2]
+    regs = reg_list(Coreset(2, 0, 2, 0, True, 2, 2, 1), 2, 0)
+    assert [(cce, rb) for cce, _, _, rb in regs[:6]] == [(1, 0), (0, 1), (0, 2), (1, 3), (0, 4), (1, 5)]
+
+
+def test_three_symbols():
+    regs = reg_list(Coreset(6, 0, 3, 0, False), 1, 1)
+    assert [(symbol, rb, bank) for _, bank, symbol, rb in regs] == [
+        (0, 2, 2), (0, 3, 3), (1, 2, 4), (1, 3, 5), (2, 2, 0), (2, 3, 1)]
