@@ -1,0 +1,989 @@
+module bds_assembler (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         cand_valid,
+  output logic         cand_ready,
+  input  logic [5:0]   cand_index,
+  input  logic         cand_buffer,
+  input  logic         cand_decoder,
+  input  logic [2:0]   cand_level,
+  input  logic [6:0]   cand_first_cce,
+  input  logic [10:0]  cand_e,
+  input  logic [3:0]   cand_log2n,
+  input  logic [1:0]   cand_mode,
+  input  logic [30:0]  cand_cinit,
+  input  logic [255:0] cand_header,
+  input  logic [1:0]   cand_duration,
+  input  logic         cand_interleaved,
+  input  logic [1:0]   cand_bundle,
+  input  logic [1:0]   cand_ilv_size,
+  input  logic [8:0]   cand_shift,
+  input  logic [7:0]   cand_n_cce,
+  output logic         hdr_accepted,
+  output logic         last_accepted,
+  output logic [5:0]   done_index,
+  output logic         done_buffer,
+  output logic         done_decoder,
+  output logic [1:0]   sending,
+  input  logic         abort,
+  output logic         reads_done,
+  output logic [7:0]   reads_count,
+  output logic         reads_loaded,
+  output logic [2:0]   reads_level,
+  output logic [5:0]   rd_en,
+  output logic [47:0]  rd_addr,
+  input  logic [5:0]   rd_grant,
+  input  logic [767:0] rd_data,
+  output logic [511:0] rb_data,
+  output logic [15:0]  rb_tag,
+  output logic [1:0]   rb_valid,
+  input  logic [1:0]   rb_ready
+);
+
+  localparam logic [1:0] PUNCTURING = 2'd1;
+  localparam logic [1:0] SHORTENING = 2'd2;
+
+  // descriptor intake
+  logic        accept;
+  logic        build_ready;
+  logic        pending_q;
+  logic [2:0]  pending_level_q;
+  logic [6:0]  pending_first_q;
+  logic        pending_buffer_q;
+  logic [10:0] pending_e_q;
+  logic [3:0]  pending_log2n_q;
+  logic [1:0]  pending_mode_q;
+  logic [30:0] pending_cinit_q;
+  logic        header_pending_q;
+  logic [5:0]  header_index_q;
+  logic        header_buffer_q;
+  logic        header_decoder_q;
+  logic [1:0]  header_rows_q;
+  logic [1:0]  header_mode_q;
+  logic [1:0][1:0] sending_count_q;
+  logic        sequence_load;
+  logic        gold_pending_q;
+  logic [1:0]  cand_rows;
+
+  assign cand_ready = !abort && !pending_q && !header_pending_q && build_ready;
+  assign accept = cand_valid && cand_ready;
+
+  always_comb begin
+    if (cand_log2n <= 4'd7) begin
+      cand_rows = 2'b00;
+    end else if (cand_log2n == 4'd8) begin
+      cand_rows = 2'b01;
+    end else begin
+      cand_rows = 2'b11;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pending_level_q <= cand_level;
+      pending_first_q <= cand_first_cce;
+      pending_buffer_q <= cand_buffer;
+      pending_e_q <= cand_e;
+      pending_log2n_q <= cand_log2n;
+      pending_mode_q <= cand_mode;
+      pending_cinit_q <= cand_cinit;
+      header_index_q <= cand_index;
+      header_buffer_q <= cand_buffer;
+      header_decoder_q <= cand_decoder;
+      header_rows_q <= cand_rows;
+      header_mode_q <= cand_mode;
+    end
+  end
+
+  // REG list, built ahead of the reads
+  logic [6:0]      list_wp;
+  logic [6:0]      list_rp;
+  logic [6:0]      list_addr;
+  logic [4:0][3:0] list_cce;
+  logic [4:0][2:0] list_bank;
+
+  bds_reg_order u_reg_order (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .abort       (abort),
+    .build_valid (accept),
+    .build_ready (build_ready),
+    .duration    (cand_duration),
+    .interleaved (cand_interleaved),
+    .bundle      (cand_bundle),
+    .ilv_size    (cand_ilv_size),
+    .shift       (cand_shift),
+    .n_cce       (cand_n_cce),
+    .first_cce   (cand_first_cce),
+    .level       (cand_level),
+    .list_wp     (list_wp),
+    .list_rp     (list_rp),
+    .list_addr   (list_addr),
+    .list_cce    (list_cce),
+    .list_bank   (list_bank)
+  );
+
+  // window sequencer, one pass per row visit
+  logic               sequence_active_q;
+  logic [2:0]         sequence_level_q;
+  logic [6:0]         sequence_first_q;
+  logic               sequence_buffer_q;
+  logic [1:0]         sequence_rows_q;
+  logic [2:0]         sequence_last_row;
+  logic               sequence_repeat_q;
+  logic               sequence_saturate_q;
+  logic [30:0]        sequence_cinit_q;
+  logic [5:0]         sequence_offset_q;
+  logic [5:0]         sequence_half_q;
+  logic [6:0]         sequence_regs;
+  logic signed [11:0] sequence_start_q;
+  logic signed [7:0]  sequence_reg_q;
+  logic [4:0]         sequence_skew_q;
+  logic [2:0]         sequence_row_q;
+  logic               sequence_first_pass_q;
+  logic [5:0]         sequence_origin_q;
+  logic [6:0]         sequence_base;
+  logic [6:0]         sequence_list_q;
+  logic signed [12:0] sequence_left_q;
+  logic [8:0]         sequence_tail_q;
+  logic [7:0]         busy_q;
+
+  // start of the first window, ready a cycle after intake
+  logic [9:0]  pending_size;
+  logic [9:0]  pending_punctured;
+  logic [21:0] pending_product;
+  logic        pending_settled_q;
+  logic [9:0]  load_punctured;
+  logic [10:0] load_left;
+  logic [4:0]  load_regs_before;
+  logic        load_puncture;
+  logic [4:0]  load_cces;
+
+  always_comb begin
+    if (pending_log2n_q <= 4'd7) begin
+      pending_size = 10'd128;
+    end else if (pending_log2n_q == 4'd8) begin
+      pending_size = 10'd256;
+    end else begin
+      pending_size = 10'd512;
+    end
+    pending_punctured = pending_size - pending_e_q[9:0];
+    pending_product = (22'(pending_punctured) + 22'd17) * 22'd3641;
+  end
+
+  always_ff @(posedge clk) begin
+    load_punctured <= pending_punctured;
+    load_left <= (pending_mode_q == PUNCTURING) ? 11'(pending_size) : pending_e_q;
+    load_regs_before <= pending_product[20:16];
+    load_puncture <= (pending_mode_q == PUNCTURING);
+    load_cces <= 5'd1 << ((pending_level_q > 3'd4) ? 3'd4 : pending_level_q);
+  end
+
+  logic               window_go;
+  logic signed [11:0] pass_start;
+  logic signed [12:0] pass_low_raw;
+  logic signed [12:0] pass_high_raw;
+  logic [6:0]         pass_low;
+  logic [6:0]         pass_high;
+  logic               pass_read;
+  logic [2:0]         pass_first_slot;
+  logic [2:0]         pass_last_slot;
+  logic signed [8:0]  pass_tail;
+  logic [4:0]         pass_needed;
+  logic [6:0]         pass_need_end;
+  logic [6:0]         pass_available;
+  logic               pass_ready;
+  logic               pass_last_read;
+  logic               pass_last;
+  logic [5:0]         skew_sum;
+  logic               skew_carry;
+  logic [6:0]         sequence_position;
+
+  always_comb begin
+    // lists are 6L entries long, so a list starts at an even entry
+    sequence_base = {sequence_origin_q, 1'b0};
+    sequence_regs = {sequence_half_q, 1'b0};
+    sequence_last_row = {sequence_rows_q, 1'b1};
+    pass_start = sequence_start_q;
+    pass_low_raw = -13'(pass_start);
+    pass_high_raw = sequence_left_q;
+    if (pass_low_raw <= 13'sd0) begin
+      pass_low = 7'd0;
+    end else if (pass_low_raw >= 13'sd64) begin
+      pass_low = 7'd64;
+    end else begin
+      pass_low = 7'(pass_low_raw);
+    end
+    if (pass_high_raw <= 13'sd0) begin
+      pass_high = 7'd0;
+    end else if (pass_high_raw >= 13'sd64) begin
+      pass_high = 7'd64;
+    end else begin
+      pass_high = 7'(pass_high_raw);
+    end
+    pass_read = pass_low < pass_high;
+    pass_first_slot = (pass_start < 12'sd0) ? 3'(-sequence_reg_q) : 3'd0;
+    pass_tail = sequence_tail_q;
+    if (pass_high_raw > 13'sd63) begin
+      pass_last_slot = (sequence_skew_q >= 5'd9) ? 3'd4 : 3'd3;
+    end else begin
+      pass_last_slot = pass_tail[2:0];
+    end
+    for (int t = 0; t < 5; t++) begin
+      pass_needed[t] = pass_read && (3'(t) >= pass_first_slot) && (3'(t) <= pass_last_slot);
+    end
+    list_addr = sequence_list_q;
+    pass_need_end = list_addr + 7'(pass_last_slot) + 7'd1;
+    pass_available = list_wp - pass_need_end;
+    pass_ready = !pass_read || !pass_available[6];
+    pass_last_read = pass_read && (pass_high_raw <= 13'sd64);
+    pass_last = sequence_repeat_q ? (pass_high_raw <= 13'sd64) : (sequence_row_q == sequence_last_row);
+    skew_sum = 6'(sequence_skew_q) + 6'd10;
+    skew_carry = skew_sum >= 6'd18;
+    if (!sequence_active_q) begin
+      sequence_position = sequence_base;
+    end else if (sequence_reg_q < 8'sd0) begin
+      sequence_position = sequence_base;
+    end else if (sequence_reg_q > $signed({1'b0, sequence_regs})) begin
+      sequence_position = sequence_base + sequence_regs;
+    end else begin
+      sequence_position = sequence_base + 7'(sequence_reg_q);
+    end
+    list_rp = sequence_position;
+  end
+
+  assign sequence_load = !sequence_active_q && pending_settled_q && !gold_pending_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      pending_q <= 1'b0;
+      pending_settled_q <= 1'b0;
+      sequence_active_q <= 1'b0;
+      sequence_origin_q <= 6'd0;
+    end else begin
+      if (accept) begin
+        pending_q <= 1'b1;
+      end else if (sequence_load) begin
+        pending_q <= 1'b0;
+      end
+      pending_settled_q <= pending_q && !accept && !sequence_load;
+      if (sequence_load) begin
+        sequence_active_q <= 1'b1;
+      end else if (window_go && pass_last) begin
+        sequence_active_q <= 1'b0;
+        sequence_origin_q <= sequence_origin_q + sequence_half_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sequence_load) begin
+      sequence_level_q <= pending_level_q;
+      sequence_first_q <= pending_first_q;
+      sequence_buffer_q <= pending_buffer_q;
+      sequence_rows_q <= (pending_log2n_q <= 4'd7) ? 2'b00 : (pending_log2n_q == 4'd8) ? 2'b01 : 2'b11;
+      sequence_repeat_q <= (pending_mode_q == 2'd0);
+      sequence_saturate_q <= (pending_mode_q == SHORTENING);
+      sequence_cinit_q <= pending_cinit_q;
+      sequence_offset_q <= load_puncture ? load_punctured[5:0] : 6'd0;
+      sequence_half_q <= 6'(load_cces) * 6'd3;
+      sequence_start_q <= load_puncture ? -12'(load_punctured) : 12'sd0;
+      sequence_reg_q <= load_puncture ? -8'(load_regs_before) : 8'sd0;
+      sequence_list_q <= load_puncture ? sequence_base - 7'(load_regs_before) : sequence_base;
+      sequence_left_q <= 13'(load_left);
+      sequence_tail_q <= 9'(7'(load_cces) * 7'd6) - 9'd1 + (load_puncture ? 9'(load_regs_before) : 9'd0);
+      sequence_skew_q <= load_puncture ? 5'(10'(load_regs_before) * 10'd18 - load_punctured) : 5'd0;
+      sequence_row_q <= 3'd0;
+      sequence_first_pass_q <= 1'b1;
+    end else if (window_go) begin
+      sequence_start_q <= sequence_start_q + 12'sd64;
+      sequence_reg_q <= sequence_reg_q + (skew_carry ? 8'sd4 : 8'sd3);
+      sequence_list_q <= sequence_list_q + (skew_carry ? 7'd4 : 7'd3);
+      sequence_left_q <= sequence_left_q - 13'sd64;
+      sequence_tail_q <= sequence_tail_q - (skew_carry ? 9'd4 : 9'd3);
+      sequence_skew_q <= skew_carry ? 5'(skew_sum - 6'd18) : 5'(skew_sum);
+      sequence_row_q <= (sequence_row_q + 3'd1) & sequence_last_row;
+      sequence_first_pass_q <= sequence_first_pass_q && (sequence_row_q != sequence_last_row);
+    end
+  end
+
+  // next window
+  logic            next_valid_q;
+  logic [4:0]      next_needed_q;
+  logic [4:0][6:0] next_cce_q;
+  logic [4:0][5:0] next_bank_q;
+  logic [9:0]      next_same_q;
+  logic            next_buffer_q;
+  logic [4:0]      next_skew_q;
+  logic [6:0]      next_low_q;
+  logic [6:0]      next_high_q;
+  logic            next_saturate_q;
+  logic [2:0]      next_row_q;
+  logic            next_first_q;
+  logic            next_read_q;
+  logic            next_last_read_q;
+  logic            next_end_q;
+  logic [2:0]      next_level_q;
+  logic            current_done;
+
+  assign window_go = sequence_active_q && (!next_valid_q || current_done) && pass_ready && !(sequence_first_pass_q && busy_q[sequence_row_q]);
+
+  logic [4:0][5:0] slot_bank;
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      slot_bank[t] = 6'd1 << list_bank[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      next_valid_q <= 1'b0;
+    end else if (window_go) begin
+      next_valid_q <= 1'b1;
+    end else if (current_done) begin
+      next_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_go) begin
+      next_needed_q <= pass_needed;
+      for (int t = 0; t < 5; t++) begin
+        next_cce_q[t] <= sequence_first_q + 7'(list_cce[t]);
+        next_bank_q[t] <= slot_bank[t];
+        for (int u = 0; u < t; u++) begin
+          next_same_q[t * (t - 1) / 2 + u] <= (list_bank[t] == list_bank[u]);
+        end
+      end
+      next_buffer_q <= sequence_buffer_q;
+      next_skew_q <= sequence_skew_q;
+      next_low_q <= pass_low;
+      next_high_q <= pass_high;
+      next_saturate_q <= sequence_saturate_q;
+      next_row_q <= sequence_row_q;
+      next_first_q <= sequence_first_pass_q;
+      next_read_q <= pass_read;
+      next_last_read_q <= pass_last_read;
+      next_end_q <= pass_last;
+      next_level_q <= sequence_level_q;
+    end
+  end
+
+  // current window, lowest pending slot of each bank first
+  logic            current_valid_q;
+  logic [4:0]      current_pending_q;
+  logic [4:0][6:0] current_cce_q;
+  logic [4:0][5:0] current_bank_q;
+  logic [9:0]      current_same_q;
+  logic            current_buffer_q;
+  logic [4:0]      current_skew_q;
+  logic [6:0]      current_low_q;
+  logic [6:0]      current_high_q;
+  logic            current_saturate_q;
+  logic [2:0]      current_row_q;
+  logic            current_first_q;
+  logic            current_read_q;
+  logic            current_last_read_q;
+  logic            current_end_q;
+  logic [2:0]      current_level_q;
+  logic            issue_valid_q;
+  logic [5:0]      capture_q;
+  logic [4:0]      granted;
+  logic [4:0]      remaining;
+  logic            take_next;
+
+  function automatic logic [4:0] lowest_of_bank(input logic [4:0] mask, input logic [9:0] same, input int rank);
+    logic [4:0] slots;
+    int         lower;
+    for (int t = 0; t < 5; t++) begin
+      lower = 0;
+      for (int u = 0; u < t; u++) begin
+        if (mask[u] && same[t * (t - 1) / 2 + u]) begin
+          lower = lower + 1;
+        end
+      end
+      slots[t] = mask[t] && (lower == rank);
+    end
+    return slots;
+  endfunction
+
+  // the bank grant only steers the last mux, because the retry and the following read of each bank are decoded from registers
+  logic [4:0]  next_slots;
+  logic [4:0]  first_slots;
+  logic [4:0]  second_slots;
+  logic [4:0]  slot_grant;
+  logic [5:0]  next_enable;
+  logic [5:0]  first_enable;
+  logic [5:0]  second_enable;
+  logic [47:0] next_address;
+  logic [47:0] first_address;
+  logic [47:0] second_address;
+  logic [5:0]  read_enable;
+  logic [47:0] read_address;
+
+  always_comb begin
+    next_slots = lowest_of_bank(next_valid_q ? next_needed_q : 5'd0, next_same_q, 0);
+    first_slots = lowest_of_bank(current_pending_q, current_same_q, 0);
+    second_slots = lowest_of_bank(current_pending_q, current_same_q, 1);
+    next_enable = 6'd0;
+    first_enable = 6'd0;
+    second_enable = 6'd0;
+    next_address = 48'd0;
+    first_address = 48'd0;
+    second_address = 48'd0;
+    for (int t = 0; t < 5; t++) begin
+      for (int b = 0; b < 6; b++) begin
+        if (next_slots[t] && next_bank_q[t][b]) begin
+          next_enable[b] = 1'b1;
+          next_address[8*b +: 8] = next_address[8*b +: 8] | {next_buffer_q, next_cce_q[t]};
+        end
+        if (first_slots[t] && current_bank_q[t][b]) begin
+          first_enable[b] = 1'b1;
+          first_address[8*b +: 8] = first_address[8*b +: 8] | {current_buffer_q, current_cce_q[t]};
+        end
+        if (second_slots[t] && current_bank_q[t][b]) begin
+          second_enable[b] = 1'b1;
+          second_address[8*b +: 8] = second_address[8*b +: 8] | {current_buffer_q, current_cce_q[t]};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      slot_grant[t] = ((current_bank_q[t] & rd_grant) != 6'd0);
+    end
+    granted = first_slots & slot_grant;
+    remaining = current_pending_q & ~granted;
+    current_done = !current_valid_q || (remaining == 5'd0);
+    take_next = current_done && next_valid_q;
+    for (int b = 0; b < 6; b++) begin
+      if (current_done) begin
+        read_enable[b] = next_enable[b];
+        read_address[8*b +: 8] = next_address[8*b +: 8];
+      end else if (rd_grant[b]) begin
+        read_enable[b] = second_enable[b];
+        read_address[8*b +: 8] = second_address[8*b +: 8];
+      end else begin
+        read_enable[b] = first_enable[b];
+        read_address[8*b +: 8] = first_address[8*b +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      current_valid_q <= 1'b0;
+      issue_valid_q <= 1'b0;
+      rd_en <= 6'd0;
+      capture_q <= 6'd0;
+    end else begin
+      if (current_done) begin
+        current_valid_q <= next_valid_q;
+      end
+      issue_valid_q <= !current_done || next_valid_q;
+      rd_en <= read_enable;
+      capture_q <= rd_en & rd_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_addr <= read_address;
+    if (take_next) begin
+      current_pending_q <= next_needed_q;
+      current_cce_q <= next_cce_q;
+      current_bank_q <= next_bank_q;
+      current_same_q <= next_same_q;
+      current_buffer_q <= next_buffer_q;
+      current_skew_q <= next_skew_q;
+      current_low_q <= next_low_q;
+      current_high_q <= next_high_q;
+      current_saturate_q <= next_saturate_q;
+      current_row_q <= next_row_q;
+      current_first_q <= next_first_q;
+      current_read_q <= next_read_q;
+      current_last_read_q <= next_last_read_q;
+      current_end_q <= next_end_q;
+      current_level_q <= next_level_q;
+    end else begin
+      current_pending_q <= remaining;
+    end
+  end
+
+  // read cycles of each candidate
+  logic       reads_done_q;
+  logic [7:0] reads_count_q;
+  logic       reads_loaded_q;
+  logic [2:0] reads_level_q;
+  logic [7:0] count_q;
+  logic       loaded_q;
+  logic       issue_read;
+  logic [7:0] count_next;
+  logic       loaded_next;
+
+  always_comb begin
+    issue_read = issue_valid_q && (rd_en != 6'd0);
+    count_next = (issue_read && count_q != 8'd255) ? count_q + 8'd1 : count_q;
+    loaded_next = loaded_q || (issue_read && ((rd_en & ~rd_grant) != 6'd0));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      reads_done_q <= 1'b0;
+      count_q <= 8'd0;
+      loaded_q <= 1'b0;
+    end else begin
+      reads_done_q <= 1'b0;
+      if (issue_valid_q && remaining == 5'd0 && current_last_read_q) begin
+        reads_done_q <= 1'b1;
+        count_q <= 8'd0;
+        loaded_q <= 1'b0;
+      end else begin
+        count_q <= count_next;
+        loaded_q <= loaded_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid_q && remaining == 5'd0 && current_last_read_q) begin
+      reads_count_q <= count_next;
+      reads_loaded_q <= loaded_next;
+      reads_level_q <= current_level_q;
+    end
+  end
+
+  assign reads_done = reads_done_q;
+  assign reads_count = reads_count_q;
+  assign reads_loaded = reads_loaded_q;
+  assign reads_level = reads_level_q;
+
+  // pass pipeline after the issue
+  logic            stage2_valid_q;
+  logic            stage2_complete_q;
+  logic [4:0]      stage2_load_q;
+  logic [4:0][5:0] stage2_bank_q;
+  logic [4:0]      stage2_skew_q;
+  logic [6:0]      stage2_low_q;
+  logic [6:0]      stage2_high_q;
+  logic            stage2_saturate_q;
+  logic [2:0]      stage2_row_q;
+  logic            stage2_first_q;
+  logic            stage2_read_q;
+  logic            stage2_last_read_q;
+  logic            stage2_end_q;
+  logic            stage3_complete_q;
+  logic [4:0]      stage3_load_q;
+  logic [4:0][5:0] stage3_select_q;
+  logic [17:0]     stage3_skew_q;
+  logic [6:0]      stage3_low_q;
+  logic [6:0]      stage3_high_q;
+  logic            stage3_saturate_q;
+  logic [2:0]      stage3_row_q;
+  logic            stage3_first_q;
+  logic            stage3_read_q;
+  logic            stage3_last_read_q;
+  logic            stage3_end_q;
+  logic            stage4_valid_q;
+  logic [17:0]     stage4_skew_q;
+  logic [6:0]      stage4_low_q;
+  logic [6:0]      stage4_high_q;
+  logic            stage4_saturate_q;
+  logic [2:0]      stage4_row_q;
+  logic            stage4_first_q;
+  logic            stage4_read_q;
+  logic            stage4_last_read_q;
+  logic            stage4_end_q;
+  logic            stage5_valid_q;
+  logic [7:0]      stage5_row_q;
+  logic            stage5_first_q;
+  logic            stage5_end_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      stage2_valid_q <= 1'b0;
+      stage2_load_q <= 5'd0;
+      stage3_complete_q <= 1'b0;
+      stage3_load_q <= 5'd0;
+      stage4_valid_q <= 1'b0;
+      stage5_valid_q <= 1'b0;
+    end else begin
+      stage2_valid_q <= issue_valid_q;
+      stage2_load_q <= granted;
+      stage3_complete_q <= stage2_valid_q && stage2_complete_q;
+      stage3_load_q <= stage2_load_q;
+      stage4_valid_q <= stage3_complete_q;
+      stage5_valid_q <= stage4_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_complete_q <= (remaining == 5'd0);
+    stage2_bank_q <= current_bank_q;
+    stage2_skew_q <= current_skew_q;
+    stage2_low_q <= current_low_q;
+    stage2_high_q <= current_high_q;
+    stage2_saturate_q <= current_saturate_q;
+    stage2_row_q <= current_row_q;
+    stage2_first_q <= current_first_q;
+    stage2_read_q <= current_read_q;
+    stage2_last_read_q <= current_last_read_q;
+    stage2_end_q <= current_end_q;
+    stage3_select_q <= stage2_bank_q;
+    stage3_skew_q <= 18'd1 << stage2_skew_q;
+    stage3_low_q <= stage2_low_q;
+    stage3_high_q <= stage2_high_q;
+    stage3_saturate_q <= stage2_saturate_q;
+    stage3_row_q <= stage2_row_q;
+    stage3_first_q <= stage2_first_q;
+    stage3_read_q <= stage2_read_q;
+    stage3_last_read_q <= stage2_last_read_q;
+    stage3_end_q <= stage2_end_q;
+    if (stage3_complete_q) begin
+      stage4_skew_q <= stage3_skew_q;
+      stage4_low_q <= stage3_low_q;
+      stage4_high_q <= stage3_high_q;
+      stage4_saturate_q <= stage3_saturate_q;
+      stage4_row_q <= stage3_row_q;
+      stage4_first_q <= stage3_first_q;
+      stage4_read_q <= stage3_read_q;
+      stage4_last_read_q <= stage3_last_read_q;
+      stage4_end_q <= stage3_end_q;
+    end
+    if (stage4_valid_q) begin
+      stage5_row_q <= 8'd1 << stage4_row_q;
+      stage5_first_q <= stage4_first_q;
+      stage5_end_q <= stage4_end_q;
+    end
+  end
+
+  // bank registers at the sram outputs
+  logic [5:0]   bank_clk;
+  logic [107:0] bank_llrs [6];
+
+  for (genvar b = 0; b < 6; b++) begin : gen_bank
+    logic [107:0] bank_q;
+
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_q[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[b])
+    );
+
+    always_ff @(posedge bank_clk[b]) begin
+      bank_q <= rd_data[128*b +: 108];
+    end
+
+    assign bank_llrs[b] = bank_q;
+  end
+
+  // gold sequence, loaded for a candidate once the previous one has used its last block
+  logic        gold_busy_q;
+  logic        gold_consume;
+  logic        gold_consume_last;
+  logic        gold_load;
+  logic [63:0] gold_bits;
+
+  always_comb begin
+    gold_consume = stage4_valid_q && stage4_read_q;
+    gold_consume_last = gold_consume && stage4_last_read_q;
+    gold_load = gold_pending_q && (!gold_busy_q || gold_consume_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      gold_pending_q <= 1'b0;
+      gold_busy_q <= 1'b0;
+    end else begin
+      if (sequence_load) begin
+        gold_pending_q <= 1'b1;
+      end else if (gold_load) begin
+        gold_pending_q <= 1'b0;
+      end
+      if (gold_load) begin
+        gold_busy_q <= 1'b1;
+      end else if (gold_consume_last) begin
+        gold_busy_q <= 1'b0;
+      end
+    end
+  end
+
+  bds_gold u_gold (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (gold_load),
+    .cinit   (sequence_cinit_q),
+    .offset  (sequence_offset_q),
+    .advance (gold_consume),
+    .bits    (gold_bits)
+  );
+
+  // output control
+  // rb_ready steers only the output and skid loads, and the beat source sees the registered skid state
+  logic [1:0]  out_valid_q;
+  logic [13:0] out_tag_q;
+  logic        skid_valid_q;
+  logic        skid_decoder_q;
+  logic [13:0] skid_tag_q;
+  logic        emit_active_q;
+  logic [5:0]  emit_index_q;
+  logic        emit_buffer_q;
+  logic        emit_decoder_q;
+  logic [1:0]  emit_rows_q;
+  logic [1:0]  emit_mode_q;
+  logic [2:0]  emit_row_q;
+  logic [1:0]  complete_q;
+  logic        push_header;
+  logic        push_row;
+  logic        push;
+  logic        push_decoder;
+  logic [13:0] push_tag;
+  logic [2:0]  push_block;
+  logic        push_last;
+  logic        taken;
+  logic        out_free;
+  logic        out_load;
+  logic        skid_load;
+  logic [7:0]  out_row;
+  logic        complete_add;
+
+  always_comb begin
+    push_header = !emit_active_q && header_pending_q;
+    push_row = emit_active_q && (complete_q != 2'd0);
+    push = (push_header || push_row) && !skid_valid_q && !abort;
+    push_last = (emit_row_q == {emit_rows_q, 1'b1});
+    // sub-block index 64r * 32 / N, a multiple of 4
+    case (emit_rows_q)
+      2'b00: push_block = {emit_row_q[0], 2'd0};
+      2'b01: push_block = {emit_row_q[1:0], 1'd0};
+      default: push_block = emit_row_q;
+    endcase
+    if (push_header) begin
+      push_decoder = header_decoder_q;
+      push_tag = {1'b1, 1'b0, 2'd0, 3'd0, header_buffer_q, header_index_q};
+    end else begin
+      push_decoder = emit_decoder_q;
+      push_tag = {1'b0, push_last, emit_mode_q, push_block, emit_buffer_q, emit_index_q};
+    end
+    taken = ((out_valid_q & rb_ready) != 2'd0);
+    out_free = (out_valid_q == 2'd0) || taken;
+    out_load = out_free && (skid_valid_q || push);
+    skid_load = !out_free && push;
+    out_row = 8'd1 << emit_row_q;
+    complete_add = stage5_valid_q && stage5_end_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      header_pending_q <= 1'b0;
+      emit_active_q <= 1'b0;
+      complete_q <= 2'd0;
+      busy_q <= 8'd0;
+      out_valid_q <= 2'd0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (accept) begin
+        header_pending_q <= 1'b1;
+      end else if (push && push_header) begin
+        header_pending_q <= 1'b0;
+      end
+      if (push && push_header) begin
+        emit_active_q <= 1'b1;
+      end else if (push && push_last) begin
+        emit_active_q <= 1'b0;
+      end
+      complete_q <= complete_q + 2'(complete_add) - 2'(push && push_row && push_last);
+      for (int r = 0; r < 8; r++) begin
+        if (window_go && sequence_first_pass_q && sequence_row_q == 3'(r)) begin
+          busy_q[r] <= 1'b1;
+        end else if (push && push_row && emit_row_q == 3'(r)) begin
+          busy_q[r] <= 1'b0;
+        end
+      end
+      if (out_free) begin
+        if (skid_valid_q) begin
+          out_valid_q <= 2'd1 << skid_decoder_q;
+        end else if (push) begin
+          out_valid_q <= 2'd1 << push_decoder;
+        end else begin
+          out_valid_q <= 2'd0;
+        end
+        skid_valid_q <= 1'b0;
+      end else if (push) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && push_header) begin
+      emit_index_q <= header_index_q;
+      emit_buffer_q <= header_buffer_q;
+      emit_decoder_q <= header_decoder_q;
+      emit_rows_q <= header_rows_q;
+      emit_mode_q <= header_mode_q;
+      emit_row_q <= 3'd0;
+    end else if (push) begin
+      emit_row_q <= emit_row_q + 3'd1;
+    end
+    if (out_load) begin
+      out_tag_q <= skid_valid_q ? skid_tag_q : push_tag;
+    end
+    if (skid_load) begin
+      skid_tag_q <= push_tag;
+      skid_decoder_q <= push_decoder;
+    end
+  end
+
+  assign rb_valid = out_valid_q & {2{rst_n}};
+  assign rb_tag = {out_tag_q[13:7], 2'd0, out_tag_q[6:0]};
+
+  // transfer reports for dispatch
+  logic       hdr_accepted_q;
+  logic       last_accepted_q;
+  logic [5:0] done_index_q;
+  logic       done_buffer_q;
+  logic       done_decoder_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_accepted_q <= 1'b0;
+      last_accepted_q <= 1'b0;
+      sending_count_q <= '0;
+    end else begin
+      hdr_accepted_q <= taken && out_tag_q[13];
+      last_accepted_q <= taken && out_tag_q[12] && !out_tag_q[13];
+      if (abort) begin
+        sending_count_q <= '0;
+      end else begin
+        for (int d = 0; d < 2; d++) begin
+          sending_count_q[d] <= sending_count_q[d] + 2'(accept && cand_decoder == 1'(d)) - 2'(taken && out_valid_q[d] && out_tag_q[12] && !out_tag_q[13]);
+        end
+      end
+    end
+  end
+
+  // up to three candidates for one decoder can be held, the oldest with its last row still on the bus
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      sending[d] = (sending_count_q[d] != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      done_index_q <= out_tag_q[5:0];
+      done_buffer_q <= out_tag_q[6];
+      done_decoder_q <= out_valid_q[1];
+    end
+  end
+
+  assign hdr_accepted = hdr_accepted_q;
+  assign last_accepted = last_accepted_q;
+  assign done_index = done_index_q;
+  assign done_buffer = done_buffer_q;
+  assign done_decoder = done_decoder_q;
+
+  // clock gates of the lane register groups
+  logic [4:0] slot_clk;
+  logic       align_clk;
+  logic [7:0] acc_clk;
+  logic       header_clk;
+
+  for (genvar t = 0; t < 5; t++) begin : gen_slot_gate
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage3_load_q[t]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[t])
+    );
+  end
+
+  bds_clock_gate u_align_gate (
+    .clk         (clk),
+    .enable      (stage4_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (align_clk)
+  );
+
+  for (genvar r = 0; r < 8; r++) begin : gen_acc_gate
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage5_valid_q && stage5_row_q[r]),
+      .test_enable (scan_en),
+      .gated_clk   (acc_clk[r])
+    );
+  end
+
+  bds_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  // lanes
+  logic [63:0][5:0] entry;
+  logic [63:0][5:0] extra_entry;
+  logic [80:0][5:0] window;
+
+  always_comb begin
+    for (int k = 0; k < 81; k++) begin
+      window[k] = (k < 64) ? entry[k] : extra_entry[k - 17];
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : gen_lane
+    localparam int EXTRA = (i + 17 > 80) ? 80 : i + 17;
+
+    logic [35:0]  read_banks;
+    logic [35:0]  read_extra_banks;
+    logic [107:0] align_window;
+
+    always_comb begin
+      for (int b = 0; b < 6; b++) begin
+        read_banks[6*b +: 6] = bank_llrs[b][6*(i % 18) +: 6];
+        read_extra_banks[6*b +: 6] = bank_llrs[b][6*(EXTRA % 18) +: 6];
+      end
+      for (int j = 0; j < 18; j++) begin
+        align_window[6*j +: 6] = (i + j <= 80) ? window[(i + j <= 80) ? i + j : 80] : 6'd0;
+      end
+    end
+
+    bds_lane #(
+      .LANE (i)
+    ) u_lane (
+      .clk               (clk),
+      .read_clk          (slot_clk[i / 18]),
+      .read_extra_clk    (slot_clk[EXTRA / 18]),
+      .align_clk         (align_clk),
+      .acc_clk           (acc_clk),
+      .header_clk        (header_clk),
+      .read_banks        (read_banks),
+      .read_select       (stage3_select_q[i / 18]),
+      .read_extra_banks  (read_extra_banks),
+      .read_extra_select (stage3_select_q[EXTRA / 18]),
+      .read_entry        (entry[i]),
+      .read_extra_entry  (extra_entry[i]),
+      .align_window      (align_window),
+      .align_offset      (stage4_skew_q),
+      .align_gold        (gold_bits[i]),
+      .align_low         (stage4_low_q),
+      .align_high        (stage4_high_q),
+      .align_saturate    (stage4_saturate_q),
+      .acc_row           (stage5_row_q),
+      .acc_first         (stage5_first_q),
+      .header_byte       ((i < 32) ? cand_header[8*(i % 32) +: 8] : 8'd0),
+      .out_header        (push_header),
+      .out_row           (out_row),
+      .out_load          (out_load),
+      .out_from_skid     (skid_valid_q),
+      .skid_load         (skid_load),
+      .out_data          (rb_data[8*i +: 8])
+    );
+  end
+
+endmodule

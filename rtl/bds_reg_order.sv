@@ -1,0 +1,421 @@
+module bds_reg_order (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            abort,
+  input  logic            build_valid,
+  output logic            build_ready,
+  input  logic [1:0]      duration,
+  input  logic            interleaved,
+  input  logic [1:0]      bundle,
+  input  logic [1:0]      ilv_size,
+  input  logic [8:0]      shift,
+  input  logic [7:0]      n_cce,
+  input  logic [6:0]      first_cce,
+  input  logic [2:0]      level,
+  output logic [6:0]      list_wp,
+  input  logic [6:0]      list_rp,
+  input  logic [6:0]      list_addr,
+  output logic [4:0][3:0] list_cce,
+  output logic [4:0][2:0] list_bank
+);
+
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] SCALE = 3'd1;
+  localparam logic [2:0] PREPARE = 3'd2;
+  localparam logic [2:0] MODULO = 3'd3;
+  localparam logic [2:0] TURN = 3'd4;
+  localparam logic [2:0] SPLIT = 3'd5;
+  localparam logic [2:0] WALK = 3'd6;
+
+  function automatic logic [9:0] divide_radix(input logic [9:0] value, input logic [2:0] radix);
+    logic [19:0] third;
+    third = (20'(value) * 20'd683) >> 11;
+    case (radix)
+      3'd2: return value >> 1;
+      3'd3: return third[9:0];
+      3'd6: return third[10:1];
+      default: return value;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] multiply_radix(input logic [9:0] value, input logic [2:0] radix);
+    case (radix)
+      3'd2: return value << 1;
+      3'd3: return value + (value << 1);
+      3'd6: return (value << 1) + (value << 2);
+      default: return value;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] modulo_six(input logic [4:0] value);
+    logic [4:0] reduced;
+    reduced = value;
+    if (reduced >= 5'd24) begin
+      reduced = reduced - 5'd24;
+    end
+    if (reduced >= 5'd12) begin
+      reduced = reduced - 5'd12;
+    end
+    if (reduced >= 5'd6) begin
+      reduced = reduced - 5'd6;
+    end
+    return reduced[2:0];
+  endfunction
+
+  function automatic logic [1:0] modulo_three(input logic [6:0] value);
+    logic [3:0] total;
+    total = 4'(value[0]) + 4'(value[2]) + 4'(value[4]) + 4'(value[6]) + 4'({value[1], 1'b0}) + 4'({value[3], 1'b0}) + 4'({value[5], 1'b0});
+    if (total >= 4'd6) begin
+      total = total - 4'd6;
+    end
+    if (total >= 4'd3) begin
+      total = total - 4'd3;
+    end
+    return total[1:0];
+  endfunction
+
+  // coreset shape
+  // an illegal interleaver falls back to bundles of 6 in frequency order, so the list keeps its length and never stalls
+  logic [1:0] symbols;
+  logic       legal;
+  logic [1:0] per_cce;
+  logic [2:0] radix;
+  logic [2:0] width;
+  logic [4:0] cces;
+
+  always_comb begin
+    symbols = (duration == 2'd0) ? 2'd1 : duration;
+    legal = interleaved && (ilv_size != 2'd3) && ((bundle == 2'd2) || (bundle == 2'd0 && symbols != 2'd3) || (bundle == 2'd1 && symbols == 2'd3));
+    cces = 5'd1 << ((level > 3'd4) ? 3'd4 : level);
+    if (!legal) begin
+      per_cce = 2'd1;
+      radix = 3'd1;
+    end else begin
+      per_cce = (bundle == 2'd0) ? 2'd3 : (bundle == 2'd1) ? 2'd2 : 2'd1;
+      radix = (ilv_size == 2'd0) ? 3'd2 : (ilv_size == 2'd1) ? 3'd3 : 3'd6;
+    end
+    case ({per_cce, symbols})
+      {2'd3, 2'd1}: width = 3'd2;
+      {2'd3, 2'd2}: width = 3'd1;
+      {2'd2, 2'd3}: width = 3'd1;
+      {2'd1, 2'd2}: width = 3'd3;
+      {2'd1, 2'd3}: width = 3'd2;
+      default: width = 3'd6;
+    endcase
+  end
+
+  logic [2:0] state_q;
+  logic [4:0] cces_q;
+  logic [7:0] n_cce_q;
+  logic [1:0] symbols_q;
+  logic [1:0] per_cce_q;
+  logic [2:0] radix_q;
+  logic [2:0] width_q;
+  logic [5:0] blocks_q;
+  logic [8:0] first_block_q;
+  logic [9:0] last_block_q;
+  logic [9:0] total_q;
+  logic [8:0] shift_q;
+  logic [6:0] first_q;
+  logic [9:0] columns_q;
+  logic [8:0] col_lo_q;
+  logic [2:0] res_lo_q;
+  logic [9:0] col_hi_q;
+  logic [2:0] res_hi_q;
+  logic [9:0] remainder_q;
+  logic [3:0] step_q;
+  logic [2:0] start_res_q;
+  logic [9:0] start_col_q;
+  logic [2:0] res_q;
+  logic [9:0] col_q;
+  logic [5:0] count_q;
+  logic [1:0] symbol_q;
+  logic       e1_valid_q;
+  logic [5:0] e1_offset_q;
+  logic [1:0] e1_symbol_q;
+  logic       e1_start_q;
+  logic       e2_valid_q;
+  logic [3:0] e2_cce_q;
+  logic [2:0] e2_phase_q;
+  logic [1:0] e2_symbol_q;
+  logic       e2_start_q;
+  logic [6:0] wp_q;
+  logic [1:0] rank_q [16];
+  logic [6:0] list_q [8][8];
+
+  assign build_ready = (state_q == IDLE) && !e1_valid_q && !e2_valid_q;
+  assign list_wp = wp_q;
+
+  // interleaver runs of the candidate
+  logic [9:0] col_lo_next;
+  logic [9:0] col_hi_next;
+  logic [10:0] modulo_trial;
+
+  always_comb begin
+    col_lo_next = divide_radix({1'b0, first_block_q}, radix_q);
+    col_hi_next = divide_radix(last_block_q, radix_q);
+    modulo_trial = {remainder_q, shift_q[8]};
+  end
+
+  // frequency order by runs of equal residue, rotated to start at the shift
+  // the reader can stand a few entries beyond the writer, which counts as an empty list
+  logic [2:0]  next_res;
+  logic [10:0] run_lo;
+  logic [10:0] run_hi;
+  logic [10:0] next_run_lo;
+  logic [6:0]  used;
+  logic [7:0]  room;
+  logic        emit;
+  logic [1:0]  in_flight;
+
+  always_comb begin
+    next_res = (res_q + 3'd1 == radix_q) ? 3'd0 : res_q + 3'd1;
+    run_lo = 11'(col_lo_q) + ((res_q < res_lo_q) ? 11'd1 : 11'd0);
+    run_hi = {1'b0, col_hi_q} - ((res_q > res_hi_q) ? 11'd1 : 11'd0);
+    next_run_lo = 11'(col_lo_q) + ((next_res < res_lo_q) ? 11'd1 : 11'd0);
+    in_flight = 2'd1 + 2'(e1_valid_q) + 2'(e2_valid_q);
+    used = wp_q - list_rp;
+    if (used[6:4] == 3'b111) begin
+      used = 7'd0;
+    end
+    room = 8'(used) + 8'(width_q) * 8'(in_flight);
+    emit = (state_q == WALK) && ({1'b0, col_q} >= run_lo) && ($signed({1'b0, col_q}) <= $signed(run_hi)) && (room <= 8'd64);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      state_q <= IDLE;
+      e1_valid_q <= 1'b0;
+    end else begin
+      e1_valid_q <= emit;
+      case (state_q)
+        IDLE: begin
+          if (build_valid) begin
+            state_q <= SCALE;
+          end
+        end
+        SCALE: begin
+          state_q <= PREPARE;
+        end
+        PREPARE: begin
+          state_q <= MODULO;
+        end
+        MODULO: begin
+          if (step_q == 4'd0) begin
+            state_q <= TURN;
+          end
+        end
+        TURN: begin
+          state_q <= SPLIT;
+        end
+        SPLIT: begin
+          if (remainder_q < columns_q || start_res_q == radix_q) begin
+            state_q <= WALK;
+          end
+        end
+        WALK: begin
+          if (emit && count_q == blocks_q - 6'd1 && symbol_q == symbols_q - 2'd1) begin
+            state_q <= IDLE;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // setup arithmetic
+  always_ff @(posedge clk) begin
+    if (state_q == IDLE && build_valid) begin
+      symbols_q <= symbols;
+      per_cce_q <= per_cce;
+      radix_q <= radix;
+      width_q <= width;
+      cces_q <= cces;
+      n_cce_q <= n_cce;
+      shift_q <= legal ? shift : 9'd0;
+      first_q <= first_cce;
+    end
+    if (state_q == SCALE) begin
+      blocks_q <= 6'(cces_q) * 6'(per_cce_q);
+      first_block_q <= 9'(first_q) * 9'(per_cce_q);
+      last_block_q <= 10'(9'(first_q) * 9'(per_cce_q)) + 10'(6'(cces_q) * 6'(per_cce_q)) - 10'd1;
+      total_q <= 10'(n_cce_q) * 10'(per_cce_q);
+    end
+    if (state_q == PREPARE) begin
+      columns_q <= divide_radix(total_q, radix_q);
+      col_lo_q <= col_lo_next[8:0];
+      res_lo_q <= 3'(first_block_q - 9'(multiply_radix(col_lo_next, radix_q)));
+      col_hi_q <= col_hi_next;
+      res_hi_q <= 3'(last_block_q - multiply_radix(col_hi_next, radix_q));
+      remainder_q <= 10'd0;
+      step_q <= 4'd8;
+    end
+    if (state_q == MODULO) begin
+      if (modulo_trial >= {1'b0, total_q}) begin
+        remainder_q <= 10'(modulo_trial - {1'b0, total_q});
+      end else begin
+        remainder_q <= modulo_trial[9:0];
+      end
+      step_q <= step_q - 4'd1;
+      shift_q <= shift_q << 1;
+    end
+    if (state_q == TURN) begin
+      remainder_q <= total_q - remainder_q;
+      start_res_q <= 3'd0;
+    end
+    if (state_q == SPLIT) begin
+      if (remainder_q >= columns_q && start_res_q != radix_q) begin
+        remainder_q <= remainder_q - columns_q;
+        start_res_q <= start_res_q + 3'd1;
+      end else begin
+        start_col_q <= (start_res_q == radix_q) ? 10'd0 : remainder_q;
+        if (start_res_q == radix_q) begin
+          start_res_q <= 3'd0;
+        end
+        res_q <= (start_res_q == radix_q) ? 3'd0 : start_res_q;
+        col_q <= (start_res_q == radix_q) ? 10'd0 : remainder_q;
+        count_q <= 6'd0;
+        symbol_q <= 2'd0;
+      end
+    end
+    if (state_q == WALK) begin
+      if ({1'b0, col_q} < run_lo) begin
+        col_q <= run_lo[9:0];
+      end else if ($signed({1'b0, col_q}) > $signed(run_hi)) begin
+        res_q <= next_res;
+        col_q <= next_run_lo[9:0];
+      end else if (emit) begin
+        if (count_q == blocks_q - 6'd1) begin
+          count_q <= 6'd0;
+          symbol_q <= symbol_q + 2'd1;
+          res_q <= start_res_q;
+          col_q <= start_col_q;
+        end else begin
+          count_q <= count_q + 6'd1;
+          col_q <= col_q + 10'd1;
+        end
+      end
+    end
+  end
+
+  // emitted bundle: cce and its bank phase
+  logic [5:0] offset;
+  logic [3:0] cce_offset;
+
+  assign offset = 6'(multiply_radix(col_q, radix_q) + 10'(res_q) - {1'b0, first_block_q});
+
+  logic [6:0] cce;
+  logic [11:0] third;
+  logic [2:0] phase;
+
+  always_comb begin
+    third = 12'(e1_offset_q) * 12'd43;
+    case (per_cce_q)
+      2'd2: cce_offset = 4'(e1_offset_q >> 1);
+      2'd3: cce_offset = third[10:7];
+      default: cce_offset = e1_offset_q[3:0];
+    endcase
+    cce = first_q + 7'(cce_offset);
+    case (symbols_q)
+      2'd2: phase = cce[0] ? 3'd3 : 3'd0;
+      2'd3: phase = {modulo_three(cce), 1'b0};
+      default: phase = 3'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      e1_offset_q <= offset;
+      e1_symbol_q <= symbol_q;
+      e1_start_q <= (count_q == 6'd0);
+    end
+    if (e1_valid_q) begin
+      e2_cce_q <= cce_offset;
+      e2_phase_q <= phase;
+      e2_symbol_q <= e1_symbol_q;
+      e2_start_q <= e1_start_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      e2_valid_q <= 1'b0;
+    end else begin
+      e2_valid_q <= e1_valid_q;
+    end
+  end
+
+  // list write, one bundle in one symbol
+  logic [1:0] rank;
+  logic [2:0] symbol_phase;
+  logic [2:0] first_bank;
+  logic [7:0] write_enable;
+  logic [2:0] write_row [8];
+  logic [6:0] write_word [8];
+
+  always_comb begin
+    rank = e2_start_q ? 2'd0 : rank_q[e2_cce_q];
+    case (symbols_q)
+      2'd2: symbol_phase = (e2_symbol_q != 2'd0) ? 3'd3 : 3'd0;
+      2'd3: symbol_phase = {e2_symbol_q, 1'b0};
+      default: symbol_phase = 3'd0;
+    endcase
+    first_bank = modulo_six(5'(e2_phase_q) + 5'(symbol_phase) + 5'(rank) * 5'(width_q));
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] position;
+      logic [5:0] entry;
+      position = 3'(b) - wp_q[2:0];
+      entry = wp_q[5:0] + 6'(position);
+      write_enable[b] = e2_valid_q && (position < width_q);
+      write_row[b] = entry[5:3];
+      write_word[b] = {e2_cce_q, modulo_six(5'(first_bank) + 5'(position))};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      wp_q <= 7'd0;
+    end else if (e2_valid_q) begin
+      wp_q <= wp_q + 7'(width_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (write_enable[b]) begin
+        list_q[b][write_row[b]] <= write_word[b];
+      end
+    end
+    if (e2_valid_q) begin
+      for (int j = 0; j < 16; j++) begin
+        if (4'(j) == e2_cce_q) begin
+          rank_q[j] <= rank + 2'd1;
+        end else if (e2_start_q) begin
+          rank_q[j] <= 2'd0;
+        end
+      end
+    end
+  end
+
+  // list read, five consecutive entries
+  logic [6:0] read_word [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] position;
+      logic [5:0] entry;
+      position = 3'(b) - list_addr[2:0];
+      entry = list_addr[5:0] + 6'(position);
+      read_word[b] = list_q[b][entry[5:3]];
+    end
+    for (int t = 0; t < 5; t++) begin
+      logic [2:0] bank;
+      bank = list_addr[2:0] + 3'(t);
+      list_cce[t] = read_word[bank][6:3];
+      list_bank[t] = read_word[bank][2:0];
+    end
+  end
+
+endmodule

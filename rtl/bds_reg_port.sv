@@ -1,0 +1,74 @@
+module bds_reg_port (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        scan_en,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [9:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        core_req,
+  output logic        core_write,
+  output logic [9:0]  core_addr,
+  output logic [31:0] core_wdata,
+  input  logic        core_ack,
+  input  logic [31:0] core_rdata
+);
+
+  logic ack_sync;
+  logic request_q;
+  logic ack_q;
+  logic start;
+  logic done;
+  logic access_clk;
+
+  bds_sync u_ack_sync (
+    .clk (reg_clk),
+    .d   (core_ack),
+    .q   (ack_sync)
+  );
+
+  // a new access waits until the core has dropped the acknowledge of the last one
+  assign start = reg_req && !request_q && !ack_q && !ack_sync;
+  assign done = request_q && ack_sync;
+
+  // request to the core, dropped as soon as its acknowledge is seen
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      request_q <= 1'b0;
+      ack_q <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      if (start) begin
+        request_q <= 1'b1;
+      end else if (done) begin
+        request_q <= 1'b0;
+      end
+      if (done) begin
+        ack_q <= 1'b1;
+        reg_rdata <= core_write ? '0 : core_rdata;
+      end else if (!reg_req) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // access held for the core
+  bds_clock_gate u_access_gate (
+    .clk         (reg_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    core_write <= reg_write;
+    core_addr <= reg_addr;
+    core_wdata <= reg_wdata;
+  end
+
+  assign core_req = request_q;
+  assign reg_ack = ack_q && reg_rst_n;
+
+endmodule
