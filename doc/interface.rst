@@ -180,9 +180,12 @@ Beat handling
 ~~~~~~~~~~~~~
 
 * A beat whose bank is 6 or 7, or whose CCE is at or beyond the N_CCE that
-  the buffer's configuration set holds when the beat is taken, is dropped and
-  counted in ``CNT_DROPPED_BEATS``. It still ends the occasion if bit 127 is
-  set.
+  the buffer's configuration set holds when the beat leaves the input buffer,
+  is dropped and counted in ``CNT_DROPPED_BEATS``. It still ends the occasion
+  if bit 127 is set. The host must therefore write the set's ``CORESET``
+  register before the demapper's first beat of the occasion, even when it
+  arms the set later. Beats taken before that are judged against the N_CCE
+  that the set held then (0 after a ``clk`` reset).
 * The first beat to a CCE of a buffer loads its quality sum, and later beats
   to the same CCE add to it, saturating at 2047.
 * A beat for a buffer that is not free (its last REG already arrived and the
@@ -270,7 +273,8 @@ Global registers
      - ``L16_READS``
      - R, write clears
      - 7:0 largest read-cycle count of a level-16 candidate that saw no
-       demapper write, 15:8 largest read-cycle count of any level-16 candidate
+       demapper write, 15:8 largest read-cycle count of any level-16
+       candidate; each count saturates at 255
 
 Counters saturate at 0xFFFF. A write of any value to a counter clears it.
 
@@ -278,8 +282,8 @@ Configuration sets
 ~~~~~~~~~~~~~~~~~~
 
 Set b (0 or 1) configures occasion buffer b and starts at base 0x100 * (b + 1).
-While the set's arm bit is 1, writes to the set are ignored and counted in
-``CNT_IGNORED_WRITES``. Reads always return the stored values.
+While the set's arm bit is 1, every write to the set's 256 addresses is
+ignored and counted in ``CNT_IGNORED_WRITES``. Reads always return the stored values.
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +310,16 @@ While the set's arm bit is 1, writes to the set are ignored and counted in
    * - 0x10 + 4s
      - ``SS_CONFIG`` of search space s (0 to 7)
      - 0 enabled, 1 type (0 common, 1 UE-specific), 4:2 priority (7 is
-       dispatched first), 10:8 n_CI, 23:16 DCI payload size A (12 to 140)
+       dispatched first), 10:8 n_CI (applied as written; the host writes 0
+       for a common search space), 23:16 DCI payload size A (12 to 140)
    * - 0x11 + 4s
      - ``SS_RNTI``
      - 15:0 RNTI, used for hashing (UE-specific only) and for the CRC;
        31:16 scrambling n_RNTI (the C-RNTI or 0)
    * - 0x12 + 4s
      - ``SS_SCRAMBLING_ID``
-     - 9:0 scrambling identity n_ID (0 to 1023)
+     - 15:0 scrambling identity n_ID (the cell identity, or the configured
+       PDCCH scrambling identity up to 65535)
    * - 0x13 + 4s
      - ``SS_CANDIDATES``
      - 3:0, 7:4, 11:8, 15:12, 19:16 candidates M at levels 1, 2, 4, 8 and 16
@@ -333,8 +339,8 @@ dispatched) and released back to free.
 1. The host writes set b and writes its ``ARM`` register last.
 2. The demapper writes the REGs of buffer b. The beat with bit 127 set fills
    the buffer.
-3. When a buffer is filled and its set armed, and no other occasion is
-   active, it becomes active. If both are ready, the one filled first goes
+3. When a buffer is filled and its set armed, no other occasion is active
+   and the drain after a ``clk`` reset has ended, it becomes active. If both are ready, the one filled first goes
    first. If the buffer did not receive exactly 6 N_CCE accepted beats, the
    occasion is dropped, counted in ``CNT_DROPPED_OCCASIONS``, and released at
    once.
@@ -373,12 +379,21 @@ dispatched) and released back to free.
    sent candidate awaits its result. Release clears the arm bit and frees the
    buffer, and counts ``CNT_OCCASIONS``.
 
+The read cycles of a candidate are counted as in the read-cycle table of
+the specification: the received LLRs are read 64 consecutive positions at a
+time, a window spans at most five REGs, and it takes as many cycles as the
+largest number of its REGs that share one bank, plus one for each cycle in
+which a demapper write took a bank that it still needed.
+
 Decoder choice
 ~~~~~~~~~~~~~~
 
 A decoder is free when no candidate is being sent to it and no candidate that
 it received awaits its result. A candidate goes to decoder 0 if it is free,
-else to decoder 1 if it is free, else it waits.
+else to decoder 1 if it is free, else it waits. It is charged against the
+limits when it is handed to a free decoder, so a candidate that trips the
+blind-decode or CCE limit also cuts the candidate then on its way to the
+other decoder.
 
 Row bus
 -------
@@ -480,7 +495,8 @@ buffer if the buffer is active and the candidate awaits a result, that is,
 its last row has transferred and no result came for it yet. Any other result
 is stale: it is counted in ``CNT_STALE_RESULTS`` and changes nothing. Both
 ports can be valid in one cycle. Both results are then applied together, and
-two passes add two to the found count.
+two passes add two to the found count. Two results for the same candidate in
+one cycle apply port 0's and count port 1's as stale.
 
 Abort
 -----
@@ -510,16 +526,22 @@ Reset of one domain
   counted as stale. A demapper beat and a register access are taken in the
   first cycle after the release.
 * A register access that the core had not acknowledged when the reset
-  asserted is performed after the release. A write may then take effect
-  twice, with the same result.
+  asserted is performed after the release. An access that the core had
+  performed just before the reset, but whose acknowledge had not yet reached
+  the port side, is performed again after the release. Because the reset
+  clears the arm bits, the host rewrites both configuration sets after a
+  ``clk`` reset and arms them last.
 
 ``reg_clk`` reset (``reg_rst_n`` low):
 
 * ``reg_ack`` falls in the same cycle as ``reg_rst_n``, and ``reg_rdata``
   is cleared at the next edge.
 * Only the port side of the handshake is cleared. A write that the core had
-  already performed stays done. A request raised in the first cycle after
-  the release is served.
+  already performed stays done. An access whose request the port side had
+  already raised to the core is performed once, because the core's
+  synchronizer sees the request for at least one ``reg_clk`` period. One
+  that had not reached that point is not performed. A request raised in the first cycle after the release is
+  served.
 
 Ordering and collisions
 -----------------------

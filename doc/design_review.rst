@@ -1,0 +1,180 @@
+===================
+Design review table
+===================
+
+The plan of Seremban-BDS was reviewed before any design work, against the
+requirements alone, by reading and arithmetic. Concrete cases were worked
+through the plan step by step, its budgets were recomputed, and only faults
+that could be shown with a failing case were kept. The table records each
+finding with its severity, the fix as adopted in Seremban-BDS specification,
+or the reason for none, and the testbench run or flow run that covers it.
+Testbench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1, candidate LLR order. In a 1-symbol interleaved CORESET (bundle 6,
+       interleaver size 2, N_CCE 8) the CCEs of a level-4 candidate at CCE 0
+       lie in frequency order 0, 2, 1, 3, and in a 2-symbol non-interleaved
+       CORESET the candidate's symbol-0 REGs all come before its symbol-1
+       REGs. Reading each CCE's REGs 0 to 5 in turn gives the wrong e order,
+       every CRC fails, and one 2-symbol window needs bank 0 twice.
+     - serious
+     - The configuration carries duration and CCE-to-REG mapping,
+       ``bds_reg_order`` lists each candidate's REGs in the order of
+       3GPP TS 38.211, clause 7.3.2.5, the demapper numbers banks so that a
+       symbol's REGs of consecutive CCEs fall in consecutive banks, and a
+       window that needs a bank twice takes two reads. 27 reads hold for
+       1-symbol CORESETs with bundles of 6. Other types are tabulated, and a
+       level-16 count above 27 is a listed miss.
+     - ``+test=reg_order``, rows bit-exact against the model over durations 1
+       to 3, interleaved and not, and ``al16_read_cycles`` from
+       ``+test=workload``
+   * - R2, scrambling RNTI. A USS with C-RNTI 17921, no scrambling ID and
+       cell ID 500 hashes from Y(p,-1) = 17921 but scrambles with
+       c_init = 500. One RNTI field gives
+       c_init = 17921 x 2^16 + 500 = 1,174,471,156, and every CRC fails.
+     - serious
+     - Each search space has a hashing RNTI, a scrambling n_RNTI and n_ID.
+       The scrambling pair gives ``c_init`` and decides duplicates.
+     - ``+test=headers`` with exactly this configuration, and the model's own
+       test
+   * - R3, decoder inputs. Two level-4 candidates with K = 64 and K = 81 both
+       have E = 432, N = 512, puncturing and 8 rows. The tag carries neither
+       K, E nor the RNTIs to try, so neither candidate can be decoded.
+     - serious
+     - A header beat before each candidate's rows carries K, E, N, level,
+       first CCE, mode, ``c_init`` and the RNTIs of every search space that
+       shares the candidate.
+     - ``+test=headers`` with these two candidates, and every run checks
+       each header against the model
+   * - R4, duplicate keeps the lower priority. A priority-1 and a priority-3
+       common search space with Y = 0, equal scrambling pair and DCI size
+       give the same four level-4 candidates. The priority-1 copies are
+       inserted first, the priority-3 copies are dropped, and the shared
+       candidates sort behind every priority-2 candidate.
+     - serious
+     - The kept entry takes the higher rank and the union of the search
+       spaces.
+     - ``+test=headers`` with this pair and a blind-decode limit that cuts
+       below priority 2
+   * - R5, a declined candidate never closes. With a CCE limit of 56 and four
+       disjoint level-16 candidates whose CRCs fail, three are sent (48
+       CCEs) and the fourth would reach 64, so it is never sent. No count
+       reaches its limit, the buffer is never released and ``dm_ready``
+       stays low. A blind-decode limit of 0 does the same.
+     - serious
+     - Blind decodes and CCEs are charged at dispatch, the candidate that
+       would exceed a limit trips it, a tripped limit closes every candidate
+       not yet sent, a limit of 0 trips when the occasion opens, and release
+       waits only for sent or closed entries and outstanding results.
+     - ``+test=limits``, with each limit at 0, at an exact fit and in this
+       case, each ending in release
+   * - R6, late and stale results. Candidate 5 of buffer 0 is fully sent,
+       then a ``clk`` reset alone clears the block while the decoder works
+       on. Its CRC pass arrives during the next occasion of buffer 0 and is
+       charged there, so with a found-DCI limit of 1 that occasion aborts
+       before anything is decoded.
+     - serious
+     - An awaiting bit per entry, stale results counted and ignored, a drain
+       time after a ``clk`` reset (``DRAIN``, 2048 cycles from reset), and an
+       occasion whose beat count is not 6 N_CCE dropped and counted.
+     - ``+test=stale``, with a pass delivered in the drain after the reset, a
+       duplicated pass and short occasions
+   * - R7, reset synchronizers of plain flops. ``rst_n`` falls just after an
+       edge while beats stream. Plain synchronizers clear ``dm_ready`` only
+       at the third edge, so two or three beats are accepted and then lost
+       to the reset, and a pulse shorter than a period is missed.
+     - serious
+     - Synchronizers of ``DFFASRHQNx1_ASAP7_75t_L`` assert at once and
+       release on an edge, and stay out of the scan chains. ``dm_ready``,
+       ``rb_valid`` and ``reg_ack`` fall with the reset.
+     - ``+test=resets``, three ``clk`` resets and three ``reg_clk`` resets
+       alone in mid-traffic and at handshake phases, each followed by an
+       access in the first cycle after release
+   * - R8, configuration race at buffer reopen. The demapper refills a
+       released buffer in about 150 cycles, while the host needs about
+       1.2 us to write 30 words. If the other occasion ends quickly,
+       enumeration runs on a mix of old and new settings and can read CCEs
+       that this occasion never wrote.
+     - serious
+     - An arm bit per set, written last. Enumeration starts only with both
+       the last REG and the arm bit, writes to an armed set are ignored and
+       counted, and release clears the quality sums by their valid bits.
+     - ``+test=slow_host``, with the demapper ahead of a slow host
+   * - R9, abort count and compare in one cycle. Charging a result's
+       uncounted CCEs needs a table lookup, a 128-bit mask select, a 16-bit
+       population count, an add and a compare, about 1,030 ps at SS against
+       about 800 ps for a register path, and two results on overlapping CCEs
+       in one cycle add about 170 ps. The spare abort cycle is lost.
+     - serious
+     - Blind decodes and CCEs are charged at dispatch (R5), so the result
+       path only adds to the found count and compares. The abort takes four
+       register stages, and ``rb_valid`` falls in the fourth cycle.
+     - ``+test=abort``, with ``abort_cycles`` including both result ports
+       valid in one cycle, and setup timing of that path on the routed design
+   * - R10, outline sized before the scan swap. Sizing the outline from the
+       synthesized area with plain flops (13,400 x 0.2916 + 3,150 + 8,427 =
+       15,484 um2) and then swapping to ``SDFHx1_ASAP7_75t_L`` (0.3645 um2)
+       adds 977 um2 and puts placement at 59.5%, not 56%.
+     - serious
+     - The core is sized with every flop counted as a scan flop (29,394 um2,
+       216.864 x 135.540 um), the die is 1.6:1, and the utilization check
+       reads the placed design after the swap.
+     - the floorplan check in CI
+   * - Register port across a ``clk`` reset. The reset lands after the core
+       has acknowledged, and the core repeats the access.
+     - minor
+     - The port holds its request to the core low during the core's reset
+       and raises it again afterwards, and the core acts only on a fresh
+       rising request.
+     - ``+test=resets``, with a ``clk`` reset while a register write is
+       pending
+   * - Power above M7. The first plan put straps on M5, which is a signal
+       layer.
+     - minor
+     - The mesh is on M8 and M9 only, with via stacks to the rails and the
+       SRAMs' M4 supply pins.
+     - the floorplan check in CI (routing layers) and the IR-drop run
+   * - Figures. Register paths have about 800 ps, SRAM reads about 650 ps and
+       ``rb_ready`` about 520 ps, not 850, 700 and 600. The read window needs
+       81 entries, not 90, and a candidate has 2, 4 or 8 rows.
+     - minor
+     - Corrected in the specification, together with the stored payload size
+       A, fill values inserted after descrambling, ``rb_ready`` registered
+       at its pin with a skid row, beats with bank 6 or 7 or a CCE beyond
+       N_CCE dropped, and saturating quality sums.
+     - setup timing at SS on the routed design, ``+test=stalls +seed=1`` and
+       ``+test=abort`` for the skid row, and ``+test=stale`` for dropped
+       beats
+   * - Demapper streaming. A demapper writing one beat a cycle into the other
+       buffer stretches the reads of a level-16 candidate from 27 to about
+       95 cycles.
+     - minor
+     - None. Demapper writes win by the requirements, and the specification
+       states the worst case.
+     - ``al16_read_cycles_loaded`` from ``+test=workload``
+   * - Cell count. The estimate left out the hold buffers on about 756 SRAM
+       inputs, the clock tree and the taps.
+     - minor
+     - ``CANDIDATES`` and the outline are set from the trial run's placed
+       count.
+     - the trial synthesis and placement
+   * - SRAM clock power. The SRAM view charges 1.345 pJ on each clock edge,
+       about 2.6 mW ungated at 983.04 MHz, above the 1.8 mW that the drop
+       analysis takes.
+     - minor
+     - None. The drop analysis takes the specification's 1.8 mW, and power
+       reports show the view's figure.
+     - the power run
+   * - Insertion delay against the output budgets. With 350 to 400 ps of
+       insertion, ``dm_ready`` would miss its 510 ps budget.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers,
+       so insertion cancels and only their skew against the mean binds.
+     - the sign-off clocks check (port-register skew)

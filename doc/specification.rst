@@ -1,0 +1,627 @@
+==========================
+Seremban-BDS specification
+==========================
+
+Seremban-BDS (``seremban_bds``) schedules the PDCCH blind decodes of the
+modem's two polar list decoders. It holds the demapped REGs of two monitoring
+occasions in six SRAM banks, enumerates the candidates of each occasion by the
+hashing function of 3GPP TS 38.213, clause 10.1, removes duplicates and orders
+the rest. It then reads each candidate's REGs in transmission order,
+descrambles and rate-recovers its LLRs into rows of 64, and sends a header and
+the rows to a free decoder. Decoder results count against the occasion's
+limits, and a tripped limit aborts the candidates that are left. The block is
+one flat ASAP7 macro at 983.04 MHz with about 48,000 placed standard cells and
+six ``fakeram_256x128``, and ``seremban_bds`` is also the name of its only
+sign-off level.
+
+What is seen at the ports and registers is specified in Seremban-BDS
+interface.
+
+Data flow
+=========
+
+An occasion passes through the block in the order of Seremban-BDS interface,
+section Occasion flow. The host writes a configuration set and arms it, the
+demapper writes the REGs of the same occasion buffer, and enumeration starts
+once the buffer holds its last REG and the set is armed. The enumerator walks
+the search spaces and levels one at a time, and the selector inserts each
+candidate with its summed CCE quality into a sorted table of ``CANDIDATES``
+entries (planned at 48, accepted from 44 to 64 after trial synthesis).
+Dispatch then takes the table from the top, charges each candidate against
+the blind-decode and CCE limits, and hands a descriptor to the row assembler,
+which streams the header and the rows onto the row bus. Results from the
+decoders close candidates and charge found DCIs. The table and the buffer are
+released when every entry has been sent or closed and no sent candidate awaits
+its result.
+
+The enumeration steps (hashing up to the slot number, the modulo of the first
+CCE, the quality sum) run as multi-cycle sequences with a register between
+steps. None of them is constrained as a multicycle path.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Module
+     - Function
+     - Region
+   * - ``seremban_bds``
+     - top level, wiring only
+     -
+   * - ``bds_reg_port``
+     - ``reg_clk`` side of the register port, four-phase handshake into
+       ``clk``
+     - east edge
+   * - ``bds_regs``
+     - global registers, counters and the two configuration sets with their
+       arm bits
+     - control
+   * - ``bds_dm_input``
+     - two-entry input buffer for demapper beats, range checks, store writes,
+       beat counts
+     - west end of the window band
+   * - ``bds_cce_store``
+     - six ``bds_sram`` banks with per-bank address and enable, writes win
+       over reads
+     - SRAM band
+   * - ``bds_sram``
+     - wrapper around one ``fakeram_256x128``
+     - SRAM band
+   * - ``bds_quality_table``
+     - summed REG quality of each CCE of both buffers, 256 entries of 11 bits
+       with a valid bit
+     - control
+   * - ``bds_enumerator``
+     - hashing and candidate CCE indices, one search space and level at a
+       time
+     - control
+   * - ``bds_selector``
+     - sorted candidate table, duplicate removal on insert
+     - control
+   * - ``bds_dispatch``
+     - candidate order, decoder choice, limits, abort, results and awaiting
+       bits
+     - control
+   * - ``bds_reg_order``
+     - each candidate's REG list in the order of 3GPP TS 38.211, clause
+       7.3.2.5, built while the previous candidate is read
+     - window band
+   * - ``bds_gold``
+     - Gold sequence of 3GPP TS 38.211, clause 5.2.1, 64 bits a cycle
+     - window band
+   * - ``bds_assembler``
+     - window addresses, bank registers, read window, header and row output
+     - channels, window band
+   * - ``bds_lane``
+     - one lane of read, align, accumulate and output registers
+     - lane columns
+   * - ``bds_clock_gate``, ``bds_sync``, ``bds_reset_sync``
+     - wrappers for the kit's clock gate, two-flop synchronizers and reset
+       synchronizers
+     - where used
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Clock
+     - Domain
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - everything but the ``reg_clk`` side of the register port
+     - 983.04 MHz, 1017.2 ps in the SDC
+     - 100 MHz
+   * - ``reg_clk``
+     - ``bds_reg_port`` up to its synchronizers
+     - 122.88 MHz, asynchronous
+     - 100 MHz
+
+The SDC period of ``clk`` is rounded down from 1017.25 ps. Each reset
+(``rst_n``, ``reg_rst_n``) enters a ``bds_reset_sync`` in its own domain,
+built of two ``DFFASRHQNx1_ASAP7_75t_L`` with asynchronous clear, so it
+asserts at once and releases on a clock edge. Every other flop is reset
+synchronously from the synchronizer output or not at all, and datapath
+registers carry no reset because valid bits qualify them. ``dm_ready``,
+``rb_valid`` and ``reg_ack`` are each a flop ANDed with the synchronized
+reset, so they fall while the reset is asserted and no port completes a
+transfer into logic in reset. The paths from ``rst_n`` and ``reg_rst_n``
+through the synchronizers' clear to these three outputs are bounded to one
+period of their clock by a maximum delay.
+
+The register port crosses by handshake. ``reg_req`` enters ``clk`` through a
+``bds_sync`` and the core's acknowledge returns through another. Address,
+direction and write data are held while the request is high, and read data
+while the acknowledge is high, so these buses carry no synchronizer and are
+bounded to one ``clk`` period by a maximum delay without clock latency. The
+synchronized request that qualifies them arrives two edges later.
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
+and both clocks run at 100 MHz. Clock gates are ``bds_clock_gate`` instances
+of ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on the test enable. The gated
+groups are the configuration sets, the quality table, the candidate table and
+each of the eight accumulate rows of the lanes, which together hold more than
+half of the flops and are idle in most cycles.
+
+A ``clk`` reset alone clears the occasion state, the candidate table, the
+counters, the arm bits and the row bus, and empties both buffers. The
+register port holds a pending request and raises it to the core again after
+the core leaves reset, and the core acts only on a fresh rising request. A
+``reg_clk`` reset alone clears the port side of the handshake. The core then
+sees the request fall and completes its own side, and a write that the core
+has performed stays done. The outcomes at the ports are those of
+Seremban-BDS interface, section Reset of one domain.
+
+Timing budget
+=============
+
+Timing is signed off at SS, 0.63 V and 100 C with 5% OCV early and late, and
+hold also at FF. The uncertainty is 30 ps for setup and 8 ps for hold. The
+budgets below use these values from the kit's views:
+
+* clock to QN of ``SDFHx1_ASAP7_75t_L`` at SS, about 80 ps (40 ps clock
+  slew, 3 fF load), and its setup, about 30 ps
+* clock OCV of about 30 ps, which is 5% of the planned 300 ps insertion on
+  both the launch and the capture side before pessimism removal
+* the SRAM's 218 ps clock to output and 50 ps setup and hold, each taken
+  10% larger because the view is typical only, so that timing which rests on
+  it is an estimate
+
+Logic and wire are derated by 1.05, so each budget is the time left divided
+by 1.05. Port budgets count from the mean clock arrival at the port registers,
+so insertion delay cancels on them and only the skew of those registers
+against their mean remains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 44 24
+
+   * - Path class
+     - Arithmetic (ps)
+     - Logic and wire
+   * - register to register
+     - (1017.2 - 30 - 30 - 30) / 1.05 - 80
+     - about 800 ps
+   * - SRAM read data to bank register
+     - (1017.2 - 30 - 30 - 30 - 1.1 x 218) / 1.05
+     - about 650 ps
+   * - register to SRAM input
+     - (1017.2 - 30 - 30 - 1.1 x 50) / 1.05 - 80
+     - about 780 ps
+   * - ``rb_ready`` pin (410 ps outside) to its register
+     - (1017.2 - 410 - 30 - 30) / 1.05
+     - about 520 ps
+   * - ``res0_*``, ``res1_*`` pins (460 ps outside) to the result register
+     - (1017.2 - 460 - 30 - 30) / 1.05
+     - about 470 ps
+   * - ``dm_valid``, ``dm_data`` pins (510 ps outside) to the input buffer
+     - (1017.2 - 510 - 30 - 30) / 1.05
+     - about 425 ps
+   * - output register to ``rb_data``, ``rb_tag``, ``rb_valid`` (410 ps
+       outside)
+     - (1017.2 - 410 - 30) / 1.05 - 80
+     - about 470 ps
+   * - output register to ``dm_ready`` (510 ps outside)
+     - (1017.2 - 510 - 30) / 1.05 - 80
+     - about 375 ps
+   * - register port, 4.0 ns outside on ``reg_clk``
+     - (8138 - 4000 - 30 - 30) / 1.05 - 80
+     - about 3.8 ns
+
+The specification gives 510 ps only for the demapper's inputs. ``dm_ready``
+crosses the same partition boundary and is held to the same 510 ps, and
+``rb_ready`` gets the row bus's 410 ps because the decoders abut. Every port
+is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. In
+``shift``, every port has 50% of the 10 ns period.
+
+``rb_ready`` is registered at its pin, so the output stage sees the decoder's
+ready one cycle late. The beat sent in that cycle is held in a skid row
+behind the output register and goes out once ready returns. Every output
+leaves a flop directly or through the one reset gate. Hold into the SRAM
+inputs at FF (55 ps in the derated view plus 8 ps) needs hold buffers on the
+756 used inputs (6 x 126). The paths expected to be critical are the bank
+rotation across the width, the accumulate loop, the selector's compare and
+shift, and that hold repair.
+
+Memories
+========
+
+The CCE store is six ``fakeram_256x128`` macros, each 16.72 x 84 um, single
+port, with every signal pin on M4 along one 84-um edge (read data at the
+south end, write data in the middle, address, enables and clock at the north
+end). Bank n holds REG n of every CCE of both occasion buffers.
+
+.. list-table:: Bank word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - 127:116
+     - 0
+   * - 115:108
+     - REG quality, as received
+   * - 107:0
+     - 18 LLRs, LLR j in bits 6j+5 to 6j, as received
+
+The address is {occasion buffer, CCE}, which fills the 256 words. The bank
+number n is the one that the demapper puts in the beat, numbered as
+Seremban-BDS interface, section REG numbering within a CCE, prescribes. That
+numbering keeps the six REGs of a CCE in six banks and puts the REGs of
+consecutive CCEs of one symbol in consecutive banks, so a read window seldom
+needs a bank twice. Every write is a whole word, so the macro's write mask is
+not used.
+
+A demapper write always takes its bank's port. A read window that needs that
+bank in the same cycle is not granted and is repeated in the next cycle, so
+writes win. The row path uses only the 108 LLR bits of a word, because the
+quality sums come from ``bds_quality_table``.
+
+The kit's behavioural model of this macro ORs a write into the old word and
+returns X from a cycle without enable. The project simulates the macro with
+its own behavioural model of the same name, which replaces the word on a write
+and returns the addressed word one cycle after a read. The row path captures
+read data only in the cycle after a granted read.
+
+Row assembler
+=============
+
+Rows are built in the rate-matched order y of 3GPP TS 38.212, clause 5.4.1.
+Row r of a candidate holds y(64r) to y(64r+63). With P = N - E, puncturing
+takes e(k) to y(k+P) and leaves y below P at 0, shortening takes e(k) to y(k)
+and sets y from E upward to +127, and repetition adds e(k) into y(k mod N).
+Each read cycle therefore needs 64 consecutive e positions starting at
+s = 64r - P, 64r or 64r + jN. The fill values are inserted after
+descrambling.
+
+The e order is the order in which 3GPP TS 38.211, clause 7.3.2.5, maps the
+candidate onto its REGs, frequency first across all its CCEs and then by
+symbol. ``bds_reg_order`` lists the candidate's 6L REGs in that order, as CCE
+and bank, from the CORESET's duration and CCE-to-REG mapping. A window of 64
+LLRs that starts at any of the 18 offsets in a REG spans at most
+ceil((17 + 64) / 18) = 5 consecutive REGs of the list, and needs at most 81
+of their LLRs. When those REGs need one bank twice, the window takes two
+read cycles.
+
+.. list-table:: Assembler stages
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Stage
+     - Registers
+     - Placement
+   * - address
+     - window start, REG list entries, six bank addresses and enables
+     - channels beside the SRAM pins
+   * - bank
+     - 6 x 108 bits captured from ``rd_out``
+     - channels, beside each SRAM's read data pins
+   * - read
+     - 81 LLRs of the window in list order, entry k in lane k's column and
+       entries 64 to 80 in the columns of lanes 47 to 63
+     - lane columns
+   * - align
+     - each lane's LLR after the 0 to 17 shift, descrambling and fill, 8 bits
+     - lane columns
+   * - accumulate
+     - 8 rows of 8 bits a lane, saturating at +/-127
+     - lane columns
+   * - output
+     - ``rb_data``, ``rb_tag``, ``rb_valid`` and the skid row
+     - lane columns, under the pins
+
+The Gold generator keeps the sequence state after the 1600-step start of
+3GPP TS 38.211, clause 5.2.1, as a constant GF(2) matrix applied to
+``c_init``, and advances 64 positions a cycle. Two consecutive 64-bit blocks
+and a shifter give the 64 bits for any window start s.
+
+The accumulate is a one-cycle loop. The row select, the 8-bit add and the
+saturation close in one cycle, and the first pass into a row loads instead of
+adding. Rows leave in order once their last pass is done.
+
+A level-16 candidate has E = 108 x 16 = 1728 and N = 512 (n_max 9), so it is
+repeated, and its windows start at s = 0, 64, 128 and so on up to 1664. That
+is 1728 / 64 = 27 windows. In a 1-symbol CORESET with bundles of 6, each CCE
+is one bundle of six REGs adjacent in frequency, numbered in banks 0 to 5 by
+rank, whether the CCEs are interleaved or not. The candidate's REG list is
+then banks 0, 1, 2, 3, 4, 5, 0, 1 and so on, and any five consecutive entries
+lie in five different banks. Every window is therefore one read cycle, and
+the candidate takes exactly 27. Other CORESET types can need a bank twice in
+some windows. Their counts are tabulated below from the reference model, and
+a level-16 count above 27 is a listed miss of the throughput figure.
+
+Demapper writes stretch these counts. A 64-LLR window needs four or five of
+the six banks, and each write can repeat at most one window read, so a
+candidate takes at most its count without writes plus the writes made during its
+reads. With the demapper writing one beat a cycle into the other buffer, each
+CCE's REGs in bank order, a level-16 candidate in a 1-symbol CORESET with
+bundles of 6 takes about 95 cycles instead of 27. The occasion in the other
+buffer has at most 768 beats, which bounds the stretch.
+
+The read-cycle table below is generated by the reference model. It gives the
+worst count of one candidate at every level, with no demapper write, for each
+duration and CCE-to-REG mapping.
+
+.. include:: read_cycles.rst
+
+Limits and abort
+================
+
+Limits are charged and tripped as Seremban-BDS interface, section Occasion
+flow, states. Dispatch charges the blind decode and the CCEs before it sends
+the header, with a 128-bit mask per occasion marking the CCEs already
+counted, so a result only adds to the found count. Each table entry has an
+awaiting bit, set when the candidate's last row is accepted and cleared by its
+result, which separates a live result from a stale one. After a ``clk`` reset
+a counter loaded from ``DRAIN`` holds dispatch back.
+
+The abort path from a result pin takes four register stages:
+
+1. the result register at the east pins
+2. the found count, with its add of one or two passes and the compare
+3. the abort register in ``bds_dispatch``
+4. ``rb_valid`` cleared in the output stage, with the skid row dropped
+
+``rb_valid`` is therefore low in the fourth cycle after the cycle in which
+the result is valid at the port, one cycle inside the bound of five cycles.
+No stage may be added to this path.
+
+Floorplan
+=========
+
+The die is a rectangle 1.6 times as wide as it is high, and the core is sized
+for a starting utilization of 56% (cells, taps and macros) with every flop
+counted as ``SDFHx1_ASAP7_75t_L``, whose LEF and Liberty area is
+1.35 x 0.27 = 0.3645 um2. With F flops, G other cells of mean area a, and the
+six SRAMs, the core is::
+
+    A_core = (0.3645 F + a G + 6 x 16.72 x 84) / 0.56
+    W = sqrt(1.6 A_core)
+    H = W / 1.6
+
+At the planned F = 13,400, G = 35,000 and a = 0.09 um2 this gives
+(4,884 + 3,150 + 8,427) / 0.56 = 29,395 um2, so W = 216.9 um and H = 135.5
+um. Snapped to the placement grid, the core is 4,016 sites of 0.054 um by 502
+rows of 0.27 um, that is 216.864 x 135.540 um (29,394 um2, 56.0%). The core
+sits 1.728 um inside the die's west and east edges and 1.08 um inside its
+south and north edges, so the die is 220.320 x 137.700 um and keeps the 1.6:1
+ratio exactly. The outline is fixed at RTL freeze with the same formula from
+the trial run's placed cell count.
+
+Coordinates below are in um from the core's lower-left corner.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 24 22 18 36
+
+   * - Region
+     - x
+     - y
+     - Contents
+   * - SRAM pair 0
+     - 0 to 48.44
+     - 51.54 to 135.54
+     - bank 0 (mirrored), channel 16.72 to 31.72, bank 1
+   * - SRAM pair 1
+     - 48.44 to 96.88
+     - 51.54 to 135.54
+     - bank 2 (mirrored), channel 65.16 to 80.16, bank 3
+   * - SRAM pair 2
+     - 96.88 to 145.32
+     - 51.54 to 135.54
+     - bank 4 (mirrored), channel 113.60 to 128.60, bank 5
+   * - control
+     - 145.32 to 216.864
+     - 51.54 to 135.54
+     - registers, quality table, enumerator, selector, dispatch
+   * - window band
+     - 0 to 216.864
+     - 27.00 to 51.54
+     - demapper input buffer at the west end, REG order, Gold generator,
+       assembler control, bank data crossing
+   * - lane columns
+     - 0 to 207.36
+     - 0 to 27.00
+     - lane i from 3.24 i to 3.24 (i + 1)
+   * - row bus control
+     - 207.36 to 216.864
+     - 0 to 27.00
+     - tag, valid and ready registers
+
+The SRAMs stand in native orientation and height along the north edge, flush
+with the core's top, in three facing pairs from the west. The west bank of
+each pair is mirrored about its vertical axis so that the pin edges of both
+face the channel between them, and the pairs stand back to back with no gap.
+The band is 6 x 16.72 + 3 x 15 = 145.32 um wide. A channel holds the bank
+registers of its two banks, their address and write drivers and the hold
+buffers on their inputs. About 470 wires leave it southward (2 x 108 read
+bits, 2 x 116 write bits and the addresses and enables). M3, M5 and M7 offer
+about 64 vertical tracks a micron, and with half of them usable the wires need
+14.7 um, so the channels are 15 um wide. This also keeps the rows in a channel
+long enough for well taps. A soft blockage over each channel keeps other logic
+out.
+
+The lane pitch follows from the core width less the 20 tag, valid and ready
+pins at the end of the row::
+
+    p = floor((216.864 - 20 x 0.384) / 64 / 0.054) x 0.054 = 60 sites = 3.24 um
+
+Lane i occupies x = 3.24 i to 3.24 (i + 1). Its eight ``rb_data`` pins are on
+M5 at a pitch of 0.384 um (8 tracks), the pin of bit b at
+x = 3.24 i + 0.276 + 0.384 b snapped to the nearest M5 track, which keeps
+every pin at least 0.25 um inside its lane's span. The lane columns are 27 um
+high (100 rows). A lane holds about 100 flops and 150 other cells, about
+50 um2, which fill 57% of its 3.24 x 27 um column. ``rb_tag``, ``rb_valid``
+and ``rb_ready`` follow lane 63 at the same pitch from x = 207.36 um.
+
+A placement script finds the lane registers (read, align, accumulate, output
+and skid) by query, places them in bit-ordered stacks in their columns and
+fixes them before global placement, after the manner of Design Methodology
+for Semi Custom Processor Cores, section Pre-placement of latches and clock
+splitters, and Structured APR: A Hybrid Approach for Efficient Custom Design,
+section Implementation using RP Directives. The bank registers are placed the
+same way beside each SRAM's read data pins. The rest of the logic is placed
+around them. The lane check on the routed database shows every lane register
+inside its lane's column and every ``rb_data`` pin within its lane's span.
+
+The 130 demapper pins are on M4 on the west edge between the lane columns and
+bank 0 (y = 27 to 51.54), at 0.144 um (3 tracks). The results, register port,
+scan, clock and reset pins are on M4 on the east edge beside the control
+region, at 0.288 um (6 tracks). Signals route on M2 to M7, and M8 and M9
+carry only the supply.
+
+Power grid
+==========
+
+Standard-cell rows have M1 and M2 rails. The mesh is on M8 and M9 only, with
+VDD and VSS straps 1.6 um wide. On M9 the straps of each net repeat every
+9.72 um (three lane pitches), on M8 every 10.8 um (40 rows). Every crossing of
+an M9 strap with a rail of its net carries a via stack down to M2, and every
+crossing with an SRAM supply stripe a stack down to M4. Each SRAM is 16.72 um
+wide, so at least one strap of each net crosses it. The block's supply pins
+are its M9 straps.
+
+The static drop is judged at the typical corner (0.7 V, 25 C) and is limited
+to 2% (14 mV) on each rail, with each SRAM taken at 1.8 mW. The block's power
+is estimated at that corner from its cell count and clock:
+
+* clock, 13,400 flops at about 1.5 fJ a cycle each (clock pin energy of the
+  ``SDFHx1_ASAP7_75t_L`` view with its share of the tree), 19.8 mW at
+  983.04 MHz with every clock running and about 8 mW with the gated groups
+  idle
+* logic, 35,000 cells at about 1.5 fJ a toggle and 15% toggling a cycle,
+  about 7.7 mW
+* SRAMs, 6 x 1.8 = 10.8 mW
+
+This estimate is about 26 mW (38 mA) and 38 mW (55 mA) with no clock gated.
+The grid is sized for the larger figure. Without the SRAMs, 39 mA spreads
+over about 77,700 um of rows, which is about 1.0 uA a micron on each VDD rail
+fed from both sides. The M1 and M2 rails together have about 28 ohm/um, so
+the rail between stacks 9.72 um apart drops
+1.0e-6 x 28 x 9.72^2 / 8 = 0.3 mV. Each stack carries about 10 uA through
+about 81 ohm of single cuts from V2 to V8, which is 0.8 mV. Three times that
+density in the lane columns still leaves the drop below 4 mV. An SRAM draws
+2.6 mA through the stacks of one strap onto about 110 stripes of its net in
+parallel, about 0.4 ohm, which is 1.1 mV. The power run on the workload's
+activity replaces the estimate, and the IR-drop run measures the drop.
+
+The SRAMs' clock view charges 1.345 pJ an edge on both edges, about 2.6 mW at
+983.04 MHz whether or not the macro is enabled. Power reports will show this
+figure, while the drop analysis takes the specification's 1.8 mW.
+
+Clock tree
+==========
+
+The ``clk`` tree is rooted near the centre of its sinks, which the clock
+script computes from the placed flops and SRAM clock pins, and is fed from
+the ``clk`` pin on the east edge. Its trunk and upper levels use large
+buffers on M5 and above, and insertion at SS is aimed at 300 ps. The SRAMs'
+clock pins hang on the register tree at the level of the bank registers, with
+no separate macro tree, so the SRAM read path and the hold into the SRAM
+inputs see little skew. Port budgets count from the mean arrival at the port
+registers, and the tree keeps those registers within 30 ps of their mean.
+Clock slew at register pins is kept below 60 ps at the typical corner.
+
+``reg_clk`` has a small tree of its own, rooted at ``bds_reg_port`` on the
+east edge. ``scan_en`` gets a buffer tree of its own.
+
+Scan
+====
+
+After the floorplan, every flop except the four reset synchronizer flops is
+swapped to ``SDFHx1_ASAP7_75t_L``. Its only output is QN, so every chain
+inverts at each stage, and the shift simulation expects that. Chains are
+stitched by location after the first global placement: 16 chains in ``clk``
+of about 850 flops each on ``scan_in[15:0]`` and ``scan_out[15:0]``, and one
+chain in ``reg_clk`` on ``scan_in[16]`` and ``scan_out[16]``. No chain ends on
+a synchronizer's first stage. A full load at 100 MHz takes about 8.5 us. A
+shift simulation pushes a pattern through every chain.
+
+Threshold voltages
+==================
+
+LVT is the main flavour, and flops and clock buffers are LVT. SLVT may be used
+on at most 25% of the cells, and is given to paths by slack after placement.
+The share is counted on the routed netlist by the project's own check, since
+the sign-off command does not measure it.
+
+Hazards
+=======
+
+Four features of the design cannot be absorbed by adding pipeline stages.
+
+The accumulate loop reads a row, adds, saturates and writes it back in one
+cycle, because the next window can add into the same row in the next cycle.
+The row select, the 8-bit add and the saturation are estimated at about
+300 ps at SS, inside the 800 ps of a register path, and every register of the
+loop sits in its own lane column.
+
+The abort bound of 5 cycles is met by four register stages, and the result
+path holds only the found count's add and compare. Any logic added to it must
+fit in the existing stages.
+
+SRAM read data leaves little of the cycle for wire. The bank registers are
+placed at the read data pins inside the channels, and ``rd_out`` drives
+nothing else. The 650 ps of this path rests on a typical-only view with a
+fixed clock to output, so it is an estimate until a view at SS exists.
+
+The bank read bus is 696 bits wide at the SRAM pins (6 x 116 used bits), and
+its 648 LLR bits fan into the align network and must leave on 512 pins in lane
+order at 56% utilization. Each bank bit reaches the four or five read entries
+that are 18 lanes apart, across up to 190 um. The 648 horizontal wires take
+about three quarters of the roughly 890 tracks that M4 and M6 offer over the
+24.5 um of the window band, so the global router's congestion report on the
+trial run decides whether the band must grow.
+
+Verification figures
+====================
+
+The testbench prints each figure as a ``FIGURE`` line. Sign-off takes
+``al16_read_cycles`` from the workload run and the largest ``abort_cycles``
+over all runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Figure
+     - Definition
+     - Bound
+   * - ``al16_read_cycles``
+     - the largest read-cycle count of a level-16 candidate in a 1-symbol
+       CORESET with bundles of 6 that saw no demapper write
+     - 27
+   * - ``al16_read_cycles_loaded``
+     - the same count for level-16 candidates in such a CORESET while the
+       demapper streams into the other buffer
+     - reported only
+   * - ``abort_cycles``
+     - cycles from a tripping result at ``res0_valid`` or ``res1_valid`` to
+       ``rb_valid`` low, largest over the run and including both result ports
+       valid in one cycle
+     - 5 (4 by design)
+
+The same read counts are visible in the ``L16_READS`` register. The workload
+run also gives the activity for the power run.
+
+Figures from runs
+=================
+
+The figures of this document that rest on estimates are replaced by these
+runs as they are made:
+
+* flop and cell counts, and with them the outline and ``CANDIDATES``, from the
+  trial synthesis and placement
+* the routing demand of the window band, from the global router's congestion
+  report on the trial run
+* setup and hold slack per path class, insertion and port-register skew, from
+  the sign-off timing run on the routed design, with the SRAM paths marked as
+  estimates
+* power and static drop, from the power and IR-drop runs on the workload's
+  activity
+* the SLVT share, from the project's own check on the routed netlist
+* ``al16_read_cycles``, ``al16_read_cycles_loaded`` and ``abort_cycles``, from
+  the testbench
