@@ -341,7 +341,8 @@ dispatched) and released back to free.
    the buffer.
 3. When a buffer is filled and its set armed, no other occasion is active
    and the drain after a ``clk`` reset has ended, it becomes active. If both are ready, the one filled first goes
-   first. If the buffer did not receive exactly 6 N_CCE accepted beats, the
+   first. If the buffer did not receive exactly 6 N_CCE beats that were not
+   dropped, the
    occasion is dropped, counted in ``CNT_DROPPED_OCCASIONS``, and released at
    once.
 4. The enumerator computes the candidates of every enabled search space, in
