@@ -1,0 +1,12 @@
+# synthesis: a Tcl script that takes its settings from the environment
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# layout stages: OpenROAD's Tcl, run to the end of the script
+LAYOUT_RUN = laypnr -exit
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | tail -1)
+
+# equivalence of a gate netlist and the RTL
+EQUIV_SCRIPT = tools/eqcheck.py
+EQUIV_RUN = python3 $(EQUIV_SCRIPT)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
