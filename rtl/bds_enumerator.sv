@@ -79,6 +79,7 @@ module bds_enumerator (
   logic [17:0] folded;
   logic [16:0] reduced;
   logic [3:0]  m_total;
+  logic [19:0] space_candidates;
   logic [7:0]  span;
   logic [4:0]  level_size;
   logic [7:0]  divisor;
@@ -93,7 +94,17 @@ module bds_enumerator (
   // search-space fields
   assign key_space = {ss_scr_rnti[16*space_q+:16], ss_scr_id[16*space_q+:16], ss_payload[8*space_q+:8]};
   assign key_other = {ss_scr_rnti[16*other_q+:16], ss_scr_id[16*other_q+:16], ss_payload[8*other_q+:8]};
-  assign m_total = ss_candidates[20*space_q+4*level_q+:4];
+  assign space_candidates = ss_candidates[20*space_q+:20];
+
+  always_comb begin
+    case (level_q)
+      3'd0: m_total = space_candidates[3:0];
+      3'd1: m_total = space_candidates[7:4];
+      3'd2: m_total = space_candidates[11:8];
+      3'd3: m_total = space_candidates[15:12];
+      default: m_total = space_candidates[19:16];
+    endcase
+  end
   assign level_size = 5'd1 << level_q;
   assign span = cfg_n_cce >> level_q;
   assign space_last = space_q == 3'd7;

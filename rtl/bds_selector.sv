@@ -71,6 +71,7 @@ module bds_selector #(
   logic [7:0]  twin_mask;
   logic        full;
   logic [KEY-1:0] new_key;
+  logic [5:0]  read_index;
 
   assign cand_ready = state_q == IDLE;
   assign full = valid_q[CANDIDATES-1];
@@ -241,11 +242,14 @@ module bds_selector #(
   assign entry_count = count_q;
 
   // read port
+  // ranks beyond the table read entry 0; dispatch never asks for them
+  assign read_index = read_rank < 6'(CANDIDATES) ? read_rank : 6'd0;
+
   always_ff @(posedge clk) begin
-    read_first_cce <= first_q[read_rank];
-    read_level <= level_q[read_rank];
-    read_class <= class_q[read_rank];
-    read_mask <= mask_q[read_rank];
+    read_first_cce <= first_q[read_index];
+    read_level <= level_q[read_index];
+    read_class <= class_q[read_index];
+    read_mask <= mask_q[read_index];
   end
 
 endmodule
