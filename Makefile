@@ -11,7 +11,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci synth check equiv model-test case-check clean FORCE
+.PHONY: ci synth check check-faults equiv model-test case-check function clean FORCE
 
 # stamps
 # A stage's stamp holds the hashes of its inputs and a line of its settings. It is
@@ -91,7 +91,7 @@ EQUIV_LIB_FILES = $(call liberty_set,LVT RVT SLVT)
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 # every step runs, and the last line counts them
-CI_STEPS = model-test case-check function place check equiv
+CI_STEPS = model-test case-check function place check check-faults equiv
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -114,6 +114,18 @@ function:
 check: $(EARLY_INPUT)
 	$(if $(and $(wildcard flow/check_floorplan.tcl),$(filter 3_place,$(CI_STAGE))),$(LAYOUT_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(EARLY_INPUT) --out $(RESULTS_DIR)/early
+
+# the floorplan check must fail on each planted fault
+FLOORPLAN_FAULTS = pin macro chain
+
+check-faults: $(RESULTS_DIR)/3_place.odb
+	@for fault in $(FLOORPLAN_FAULTS); do \
+	  if CHECK_FAULT=$$fault $(LAYOUT_RUN) flow/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_$$fault.log 2>&1; then \
+	    echo "floorplan check passed with fault $$fault"; exit 1; \
+	  else \
+	    grep -m1 FAIL $(LOG_DIR)/check_floorplan_$$fault.log; \
+	  fi; \
+	done
 
 # equivalence of the last netlist of that flow and the RTL
 equiv: $(RESULTS_DIR)/equivalence/passed
