@@ -355,7 +355,7 @@ dispatched) and released back to free.
      A level with L above N_CCE gives no candidate.
    * quality = the sum of the quality sums of its L CCEs.
 
-5. Each candidate is inserted into the candidate table of 48 entries
+5. Each candidate is inserted into the candidate table of 44 entries
    (``CANDIDATES``), sorted by higher priority, then higher quality, then
    earlier enumeration. A candidate with the same first CCE, level, scrambling
    pair (n_RNTI, n_ID) and payload size A as an entry is merged into it: the

@@ -10,7 +10,7 @@ the rest. It then reads each candidate's REGs in transmission order,
 descrambles and rate-recovers its LLRs into rows of 64, and sends a header and
 the rows to a free decoder. Decoder results count against the occasion's
 limits, and a tripped limit aborts the candidates that are left. The block is
-one flat ASAP7 macro at 983.04 MHz with about 48,000 placed standard cells and
+one flat ASAP7 macro at 983.04 MHz with about 64,000 placed standard cells and
 six ``fakeram_256x128``, and ``seremban_bds`` is also the name of its only
 sign-off level.
 
@@ -26,7 +26,9 @@ demapper writes the REGs of the same occasion buffer, and enumeration starts
 once the buffer holds its last REG and the set is armed. The enumerator walks
 the search spaces and levels one at a time, and the selector inserts each
 candidate with its summed CCE quality into a sorted table of ``CANDIDATES``
-entries (planned at 48, accepted from 44 to 64 after trial synthesis).
+entries. The plan put it at 48, with 44 to 64 accepted after trial synthesis.
+The trial placement counted 64,328 placed cells at 48 entries, well above the
+estimate of 50,000, so ``CANDIDATES`` is set to 44, the nearest setting.
 Dispatch then takes the table from the top, charges each candidate against
 the blind-decode and CCE limits, and hands a descriptor to the row assembler,
 which streams the header and the rows onto the row bus. Results from the

@@ -8,7 +8,7 @@ def rank_key(entry):
     return (-entry["priority"], -entry["quality"], entry["order"])
 
 
-def build_table(coreset, spaces, qualities, capacity=48):
+def build_table(coreset, spaces, qualities, capacity=44):
     table = []
     overflow = 0
     for order, found in enumerate(enumerate_candidates(coreset, spaces)):

@@ -1,5 +1,5 @@
 module bds_selector #(
-  parameter int CANDIDATES = 48
+  parameter int CANDIDATES = 44
 ) (
   input  logic        clk,
   input  logic        rst_n,

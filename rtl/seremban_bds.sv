@@ -1,5 +1,5 @@
 module seremban_bds #(
-  parameter int CANDIDATES = 48
+  parameter int CANDIDATES = 44
 ) (
   input  logic         clk,
   input  logic         rst_n,
