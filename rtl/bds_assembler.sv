@@ -829,7 +829,10 @@ module bds_assembler (
     end else if (push) begin
       emit_row_q <= emit_row_q + 3'd1;
     end
-    if (out_load) begin
+    // the tag is a control output, so it is known from reset on
+    if (!rst_n) begin
+      out_tag_q <= '0;
+    end else if (out_load) begin
       out_tag_q <= skid_valid_q ? skid_tag_q : push_tag;
     end
     if (skid_load) begin
