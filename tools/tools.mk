@@ -10,3 +10,8 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | tail -1)
 EQUIV_SCRIPT = tools/eqcheck.py
 EQUIV_RUN = python3 $(EQUIV_SCRIPT)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+# gate-level simulation in four states from X, cells without delays
+# $(call SIM_RUN,TOP,FILE_LIST,PLUSARGS)
+SIM_RUN = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --top $(1) -f $(2) $(3)
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
