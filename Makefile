@@ -82,22 +82,89 @@ $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard flow/$(word 1,$(subst :, ,$(sta
   $(eval previous = $(RESULTS_DIR)/$(word 2,$(subst :, ,$(stage))).odb)))
 
 $(RESULTS_DIR)/3_place.v: $(RESULTS_DIR)/3_place.odb ;
+$(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.sdc: $(RESULTS_DIR)/6_final.odb ;
+$(RESULTS_DIR)/6_final_ss.spef $(RESULTS_DIR)/6_final_ff.spef: $(RESULTS_DIR)/6_final.odb ;
+
+# GDS: the routed DEF with the kit's cell layouts, streamed by KLayout
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
+
+gds: $(RESULTS_DIR)/6_final.gds
+
+$(RESULTS_DIR)/6_final_gds.inputs: $(RESULTS_DIR)/6_final.def FORCE
+	$(call stamp,$(RESULTS_DIR)/6_final.def flow/gds.py $(LEF_FILES) $(CELL_GDS_FILES) $(PLATFORM_DIR)/KLayout/asap7.lyt,$(KLAYOUT_PYTHON))
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final_gds.inputs
+	$(KLAYOUT_PYTHON) flow/gds.py $(RESULTS_DIR)/6_final.def $@ 2>&1 | tee $(LOG_DIR)/6_final_gds.log
+
+# layout picture for the README, drawn from the DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+PICTURE_WIDTH = 800
+
+picture: $(RESULTS_DIR)/reports/6_final.png
+
+$(RESULTS_DIR)/6_final_picture.inputs: $(RESULTS_DIR)/6_final.def FORCE
+	$(call stamp,$(RESULTS_DIR)/6_final.def flow/picture.tcl,picture $(PICTURE_WIDTH))
+
+$(RESULTS_DIR)/reports/6_final.png: $(RESULTS_DIR)/6_final_picture.inputs
+	PICTURE_DEF=$(RESULTS_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/6_final_picture.log
+
+# hand-off views
+# Each corner's Liberty is written in a session of its own, from constraints
+# without the driving cells, whose arcs the model would add to every input.
+VIEWS_DIR = $(RESULTS_DIR)/views
+VIEW_CORNERS = ss ff
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/views.inputs: $(RESULTS_DIR)/6_final.odb FORCE
+	$(call stamp,$(RESULTS_DIR)/6_final.odb $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/6_final_$(corner).spef) flow/views.tcl,$(LAYOUT_VERSION))
+
+$(VIEWS_DIR)/$(DESIGN_NAME).sdc: $(RESULTS_DIR)/6_final.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/views.inputs $(VIEWS_DIR)/$(DESIGN_NAME).sdc
+	VIEW_CORNER=$* $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib ;
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(RESULTS_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS_DIR)/6_final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# checks on the routed database: lane columns and row-bus pins, clock arrivals at the port registers
+check-lanes: $(RESULTS_DIR)/6_final.odb
+	$(LAYOUT_RUN) flow/check_lanes.tcl 2>&1 | tee $(LOG_DIR)/check_lanes.log
+
+check-clocks: $(RESULTS_DIR)/6_final.odb
+	$(LAYOUT_RUN) flow/report_clocks.tcl 2>&1 | tee $(LOG_DIR)/check_clocks.log
 
 # checks of the flow as far as CI runs it: through placement
 CI_STAGE = $(if $(wildcard flow/place.tcl),3_place,$(if $(wildcard flow/floorplan.tcl),2_floorplan))
 EARLY_INPUT = $(if $(CI_STAGE),$(RESULTS_DIR)/$(CI_STAGE).def,$(RESULTS_DIR)/1_synth.v)
 EQUIV_NETLIST = $(if $(wildcard flow/place.tcl),$(RESULTS_DIR)/3_place.v,$(RESULTS_DIR)/1_synth.v)
 EQUIV_LIB_FILES = $(call liberty_set,LVT RVT SLVT)
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-# every step runs, and the last line counts them
-CI_STEPS = model-test case-check function place check check-faults equiv
+# every step runs, and the last line counts them; the function checks run beside the flow
+CI_STEPS = model-test case-check place check check-faults equiv
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	@mkdir -p $(LOG_DIR)
+	@$(MAKE) --no-print-directory function > $(LOG_DIR)/ci_function.log 2>&1 & function_job=$$!; \
+	passed=0; failed=0; for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
+	echo "== function"; \
+	if wait $$function_job; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== function failed"; fi; \
+	cat $(LOG_DIR)/ci_function.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -138,6 +205,52 @@ $(RESULTS_DIR)/equivalence/passed: $(RESULTS_DIR)/equivalence.inputs
 	VERILOG_FILES='$(VERILOG_FILES)' LIB_FILES='$(EQUIV_LIB_FILES)' \
 	  $(EQUIV_RUN) $(EQUIV_NETLIST) --work $(RESULTS_DIR)/equivalence --stages $(RESULTS_DIR)/1_synth_stages \
 	  --clock clk --clock reg_clk --constant scan_en=0 --remove-port scan_out 2>&1 | tee $(LOG_DIR)/equivalence.log
+	touch $@
+
+# gate-level checks of the latest layout netlist, from X: a shift through every
+# scan chain, and known control outputs after each reset
+.PHONY: scan-check x-check
+
+GATESIM_NETLIST = $(if $(wildcard $(RESULTS_DIR)/6_final.v),$(RESULTS_DIR)/6_final.v,$(RESULTS_DIR)/3_place.v)
+GATESIM_DIR = $(RESULTS_DIR)/gatesim
+GATESIM_TIMEOUT = 600
+SCAN_CHAIN_REPORT = $(RESULTS_DIR)/reports/scan_chains.tsv
+SRAM_MODEL = tb/models/fakeram_256x128.sv
+
+# cell models from the kit's Liberty, and from tests/cells for the clock gate and the flops
+CELL_MODEL_DIR = $(GATESIM_DIR)/cells
+CELL_MODEL_SOURCES = $(sort $(wildcard tests/cells/*.v))
+CELL_LIB_FILES = $(filter-out %/fakeram_256x128.lib,$(call liberty_set,LVT RVT SLVT))
+
+$(CELL_MODEL_DIR)/cells.inputs: FORCE
+	$(call stamp,$(CELL_LIB_FILES) $(CELL_MODEL_SOURCES) tests/cells/build_models.py,$(shell yosys -V))
+
+$(CELL_MODEL_DIR)/cells.v: $(CELL_MODEL_DIR)/cells.inputs
+	python3 tests/cells/build_models.py --out $(@D) --own $(CELL_MODEL_SOURCES) -- $(CELL_LIB_FILES)
+
+scan-check: $(GATESIM_DIR)/scan/passed
+
+$(GATESIM_DIR)/scan.inputs: $(GATESIM_NETLIST) $(CELL_MODEL_DIR)/cells.v FORCE
+	$(call stamp,$(GATESIM_NETLIST) $(SCAN_CHAIN_REPORT) $(CELL_MODEL_DIR)/cells.v $(SRAM_MODEL) tests/scan/scan_shift_tb.sv tests/scan/scan_chains.py,$(SIM_VERSION))
+
+$(GATESIM_DIR)/scan/passed: $(GATESIM_DIR)/scan.inputs
+	@mkdir -p $(@D)
+	python3 tests/scan/scan_chains.py $(GATESIM_NETLIST) $(SCAN_CHAIN_REPORT) $(@D)/chains.txt
+	printf '%s\n' $(CELL_MODEL_DIR)/cells.v $(SRAM_MODEL) $(GATESIM_NETLIST) tests/scan/scan_shift_tb.sv > $(@D)/files.f
+	timeout $(GATESIM_TIMEOUT) $(call SIM_RUN,scan_shift_tb,$(@D)/files.f,+chains=$(@D)/chains.txt) 2>&1 | tee $(@D)/scan_check.log
+	grep -q '^SCAN PASS' $(@D)/scan_check.log
+	touch $@
+
+x-check: $(GATESIM_DIR)/x/passed
+
+$(GATESIM_DIR)/x.inputs: $(GATESIM_NETLIST) $(CELL_MODEL_DIR)/cells.v FORCE
+	$(call stamp,$(GATESIM_NETLIST) $(CELL_MODEL_DIR)/cells.v $(SRAM_MODEL) tests/reset/reset_x_tb.sv,$(SIM_VERSION))
+
+$(GATESIM_DIR)/x/passed: $(GATESIM_DIR)/x.inputs
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODEL_DIR)/cells.v $(SRAM_MODEL) $(GATESIM_NETLIST) tests/reset/reset_x_tb.sv > $(@D)/files.f
+	timeout $(GATESIM_TIMEOUT) $(call SIM_RUN,reset_x_tb,$(@D)/files.f) 2>&1 | tee $(@D)/x_check.log
+	grep -q '^X-CHECK PASS' $(@D)/x_check.log
 	touch $@
 
 clean:

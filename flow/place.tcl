@@ -50,6 +50,61 @@ optimize_mirroring
 check_placement -verbose
 set timing_time [clock seconds]
 
+# stage checks
+# The stage stops on an endpoint without a constraint, an illegal macro or a
+# cell supply pin without a net. Names in the constraints that match nothing
+# stop it in setup.tcl.
+set stage_faults {}
+if {![check_setup -unconstrained_endpoints -verbose]} {
+  lappend stage_faults "unconstrained endpoints"
+}
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core_box [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend stage_faults "[$inst getName] not fixed"
+  }
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin]
+      || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    lappend stage_faults "[$inst getName] outside the core"
+  }
+  if {$x % $grid || $y % $grid} {
+    lappend stage_faults "[$inst getName] off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    set width [expr {min([$box xMax], [$other_box xMax]) - max([$box xMin], [$other_box xMin])}]
+    set height [expr {min([$box yMax], [$other_box yMax]) - max([$box yMin], [$other_box yMin])}]
+    if {$other ne $inst && $width > 0 && $height > 0} {
+      lappend stage_faults "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  lappend stage_faults "$floating supply pins without a net"
+}
+if {$stage_faults ne {}} {
+  puts "place: FAIL [join $stage_faults {; }]"
+  exit 1
+}
+
 # reports
 estimate_parasitics -placement
 set report_dir $results_dir/reports

@@ -43,7 +43,13 @@ if {[info exists ::env(SDC_FILE)]} {
 } else {
   set sdc_file $results_dir/1_synth.sdc
 }
-read_sdc $sdc_file
+# A name in the constraints that matches nothing stops the stage.
+with_output_to_variable sdc_messages {read_sdc $sdc_file}
+puts -nonewline $sdc_messages
+if {[regexp {\mnot found\M} $sdc_messages]} {
+  puts "setup: FAIL $sdc_file names objects that the design does not have"
+  exit 1
+}
 
 # parasitics
 # The platform leaves M8 and M9 without resistance, which stops the drop
