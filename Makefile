@@ -8,10 +8,15 @@ export DESIGN_NAME PLATFORM_DIR RESULTS_DIR NUM_THREADS
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
+# every result: the routed block, its GDS, the hand-off views and the picture
+all: gds views picture
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: ci synth check check-faults equiv model-test case-check function clean FORCE
+.PHONY: all ci synth check check-faults check-floorplan check-cells equiv model-test case-check function signoff signoff-run clean FORCE
 
 # stamps
 # A stage's stamp holds the hashes of its inputs and a line of its settings. It is
@@ -144,6 +149,28 @@ check-lanes: $(RESULTS_DIR)/6_final.odb
 
 check-clocks: $(RESULTS_DIR)/6_final.odb
 	$(LAYOUT_RUN) flow/report_clocks.tcl 2>&1 | tee $(LOG_DIR)/check_clocks.log
+
+# share of SLVT cells in the final database
+check-cells: $(RESULTS_DIR)/6_final.odb
+	$(LAYOUT_RUN) flow/check_cells.tcl 2>&1 | tee $(LOG_DIR)/check_cells.log
+
+check-floorplan: $(RESULTS_DIR)/3_place.odb
+	$(LAYOUT_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# sign-off: the whole command, then the project's own scripts, every one run and counted
+SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
+SIGNOFF_STEPS = signoff-run check-floorplan check-lanes check-clocks check-cells scan-check x-check
+
+signoff: gds views
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: gds
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log
 
 # checks of the flow as far as CI runs it: through placement
 CI_STAGE = $(if $(wildcard flow/place.tcl),3_place,$(if $(wildcard flow/floorplan.tcl),2_floorplan))
