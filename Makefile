@@ -62,7 +62,7 @@ $(RESULTS_DIR)/1_synth.sdc: $(RESULTS_DIR)/1_synth.v ;
 # Each stage script runs from the project root, reads the previous stage's database
 # (the floorplan reads the netlist and its SDC) and writes its own .odb and .def.
 # A stage exists once its script does.
-LAYOUT_STAGES = floorplan:2_floorplan place:3_place cts:4_cts route:5_route final:6_final
+LAYOUT_STAGES = floorplan:2_floorplan place:3_place cts:4_cts route:5_route eco:5_eco final:6_final
 
 # the flow scripts that these source, followed through every level
 flow_sources = $(if $(1),$(call flow_sources,$(filter-out $(2) $(1),$(sort $(wildcard $(shell grep -ho 'flow/[A-Za-z0-9_]*\.tcl' $(1))))),$(2) $(1)),$(sort $(2)))
@@ -72,7 +72,7 @@ define layout_stage
 $(1): $(RESULTS_DIR)/$(2).odb
 
 $(RESULTS_DIR)/$(2).inputs: $(3) FORCE
-	$$(call stamp,$(sort $(3) $(RESULTS_DIR)/1_synth.sdc $(call flow_sources,flow/$(1).tcl)),$(LAYOUT_VERSION); threads $(NUM_THREADS); platform $(PLATFORM_DIR))
+	$$(call stamp,$(sort $(3) $(RESULTS_DIR)/1_synth.sdc $(call flow_sources,flow/$(1).tcl) $(wildcard tools/hooks/*.tcl)),$(LAYOUT_VERSION); threads $(NUM_THREADS); platform $(PLATFORM_DIR))
 
 $(RESULTS_DIR)/$(2).odb: $(RESULTS_DIR)/$(2).inputs
 	@mkdir -p $(LOG_DIR)

@@ -188,7 +188,11 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # the long SRAM branches evened out with the rest of the tree
-repair_clock_tree -max_skew 20
+# The balancing step is the layout tool's own, so it stands in a hook that
+# the tool's make include names; without the hook the tree stays as built.
+if {[info exists ::env(CTS_BALANCE_HOOK)]} {
+  source $::env(CTS_BALANCE_HOOK)
+}
 detailed_placement
 estimate_parasitics -placement
 set tree_time [clock seconds]

@@ -1,4 +1,4 @@
-set design_db $::env(RESULTS_DIR)/5_route.odb
+set design_db $::env(RESULTS_DIR)/5_eco.odb
 set ::clock_tree_built 1
 source flow/setup.tcl
 set start_time [clock seconds]
