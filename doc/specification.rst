@@ -393,6 +393,36 @@ south and north edges, so the die is 220.320 x 137.700 um and keeps the 1.6:1
 ratio exactly. The outline is fixed at RTL freeze with the same formula from
 the trial run's placed cell count.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit f1ee925. From then on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+The outline was fixed at freeze from the placed design of run r03 after the
+scan swap, whose cells, taps and SRAMs take 20,032 um2. At 56% that asks for
+a core of 35,771 um2. With a 2.16 um margin on every side, a core height that
+is a whole multiple of 2.16 um (8 rows, so that the core's top edge, where
+the SRAMs stand, falls on the M4 track grid of their pins) and the die at
+1.6:1, the outline is:
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 245.376 x 153.360 um, 37,631 um2 (``die_area_um2``)
+   * - core
+     - 241.056 x 149.040 um, 35,927 um2, 4,464 sites by 552 rows
+   * - utilization of r03's placed area
+     - 55.8%
+
+The trial run's netlist is larger than the plan assumed (16,952 flops and
+58,977 cells after synthesis), so the figures below, derived for the planned
+core, are scaled by the layout scripts, which compute the lane pitch, the
+pin pitch and the channel positions from the frozen core by query.
+
 Coordinates below are in um from the core's lower-left corner.
 
 .. list-table:: Regions
@@ -478,13 +508,28 @@ carry only the supply.
 Power grid
 ==========
 
-Standard-cell rows have M1 and M2 rails. The mesh is on M8 and M9 only, with
-VDD and VSS straps 1.6 um wide. On M9 the straps of each net repeat every
-9.72 um (three lane pitches), on M8 every 10.8 um (40 rows). Every crossing of
-an M9 strap with a rail of its net carries a via stack down to M2, and every
-crossing with an SRAM supply stripe a stack down to M4. Each SRAM is 16.72 um
-wide, so at least one strap of each net crosses it. The block's supply pins
-are its M9 straps.
+Standard-cell rows have M1 and M2 rails. The mesh is on M8 and M9 only, and
+M3 to M7 carry no supply strap, since they are signal layers.
+
+* M9 carries VDD and VSS straps 1.6 um wide in pairs 1.0 um apart, one pair
+  every 8.307 um, which is one sixth of the period of the SRAM pairs. Each
+  channel between facing SRAMs gets the same two pairs about its centre, so
+  no rail point is more than about 6 um from a stack of its net. The M9
+  straps are the block's supply pins.
+* Every crossing of a rail with an M9 strap of its net carries a single-cut
+  stack from M2 to M9, at minimum width on M3 to M7.
+* M8 carries straps 0.32 um wide every 10.8 um (40 rows), each centred on a
+  rail of its own net, joined to the M9 straps by arrays of 2 x 14 cuts at
+  a pitch of 0.114 x 0.228 um. M8 stays off the SRAMs.
+* Each SRAM's M4 supply stripes are stacked up to every M9 strap of their net
+  that crosses them, four cuts wide at a pitch of 0.114 um (a single cut on
+  V5, which is all the kit's via rule allows there). That gives 218 VDD and
+  220 VSS stacks a macro.
+
+These pitches and cut arrays were chosen from the router's checks of the
+grid alone: the first grid, with split-cut stacks from M4 to M9 over the
+SRAMs, left M6 pieces joined to nothing and broke M6, M7 and V8 spacing
+(run r03).
 
 The static drop is judged at the typical corner (0.7 V, 25 C) and is limited
 to 2% (14 mV) on each rail, with each SRAM taken at 1.8 mW. The block's power
@@ -509,6 +554,10 @@ density in the lane columns still leaves the drop below 4 mV. An SRAM draws
 2.6 mA through the stacks of one strap onto about 110 stripes of its net in
 parallel, about 0.4 ohm, which is 1.1 mV. The power run on the workload's
 activity replaces the estimate, and the IR-drop run measures the drop.
+An analysis of the routed grid at a flat 15% activity (63 mW) read 8.2 mV
+(1.2%) on VDD and 8.6 mV on VSS; at the analysis tool's default activity
+(89 mW) it read 22.8 mV (3.3%) on VDD, around an adder cluster below bank 4.
+These are estimates; sign-off's drop check on the workload's power decides.
 
 The SRAMs' clock view charges 1.345 pJ an edge on both edges, about 2.6 mW at
 983.04 MHz whether or not the macro is enabled. Power reports will show this

@@ -290,10 +290,10 @@ result [expr {$wrong_side eq {}}] "signal pin sides and layers" \
 set signal_low [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set signal_high [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 result [expr {$signal_low eq "M2" && $signal_high eq "M7"}] "signal layers" "$signal_low to $signal_high"
-# M8 straps stay over the SRAMs, ending at most one M9 strap width outside
+# straps on M8 and M9 only, and the SRAMs' own stacks keep M8 off the macros
 set strap_layers {}
-set strap_reach 1.6
-set stray_m8 0
+set m8_over_sram 0
+set m8_straps 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
@@ -303,25 +303,21 @@ foreach net_name {VDD VSS} {
       set layer [[$shape getTechLayer] getName]
       dict set strap_layers $layer 1
       if {$layer eq "M8"} {
-        set over_sram 0
+        incr m8_straps
         dict for {bank inst} $banks {
           set macro [$inst getBBox]
-          set reach [expr {round($strap_reach * $dbu)}]
-          if {[$shape xMin] >= [$macro xMin] - $reach && [$shape xMax] <= [$macro xMax] + $reach
-              && [$shape yMin] >= [$macro yMin] && [$shape yMax] <= [$macro yMax]} {
-            set over_sram 1
+          if {[$shape xMin] < [$macro xMax] && [$shape xMax] > [$macro xMin]
+              && [$shape yMin] < [$macro yMax] && [$shape yMax] > [$macro yMin]} {
+            incr m8_over_sram
           }
-        }
-        if {!$over_sram} {
-          incr stray_m8
         }
       }
     }
   }
 }
 set strap_layers [lsort [dict keys $strap_layers]]
-result [expr {$strap_layers eq {M1 M2 M8 M9} && $stray_m8 == 0}] "grid layers" \
-  "rails and straps on $strap_layers, $stray_m8 M8 straps off the SRAMs"
+result [expr {$strap_layers eq {M1 M2 M8 M9} && $m8_straps > 0 && $m8_over_sram == 0}] "grid layers" \
+  "rails and straps on $strap_layers, $m8_straps M8 straps, $m8_over_sram over an SRAM"
 
 # lane registers
 set outside {}

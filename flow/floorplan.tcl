@@ -70,9 +70,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps_per_row [expr {2 + ceil($core_width / (2.0 * $tap_distance))}]
   set tap_estimate [expr {$row_count * $taps_per_row * $tap_area}]
 }
-set core_utilization [expr {($logic_area + $macro_area + $tap_estimate) / ($core_width * $core_height)}]
 puts [format "floorplan: %d flops counted at %.4f um2 (%s)" [dict size $flops] [master_area $scan_master] [$scan_master getName]]
 puts [format "floorplan: logic %.1f um2, macros %.1f um2, taps about %.1f um2" $logic_area $macro_area $tap_estimate]
+puts [format "floorplan: this netlist alone would give a die of %.3f x %.3f um" $die_width $die_height]
+
+# frozen outline
+# The outline was fixed at RTL freeze from the placed area after the scan swap
+# of run r03 (20,032 um2 of cells, taps and SRAMs), at 56% utilization and 1.6:1.
+set die_height 153.36
+set die_width [expr {$a * $die_height}]
+set core_height [expr {$die_height - 2.0 * $m}]
+set core_width [expr {$die_width - 2.0 * $m}]
+set row_count [expr {round($core_height / $row_height)}]
+set core_utilization [expr {($logic_area + $macro_area + $tap_estimate) / ($core_width * $core_height)}]
 puts [format "floorplan: die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um, %d rows" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $row_count]
 puts [format "floorplan: planned utilization %.2f%% (target %.0f%%)" \
