@@ -206,7 +206,9 @@ The port is a four-phase handshake on ``reg_clk``. The host raises
 raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and
 the block drops ``reg_ack``. The host must not raise ``reg_req`` again before
 ``reg_ack`` has fallen. An access takes about 6 ``reg_clk`` cycles from
-``reg_req`` to ``reg_ack``. Every address holds one 32-bit word; bits not
+``reg_req`` to ``reg_ack``. It is performed once however long the host holds
+``reg_req`` after ``reg_ack`` has risen, and ``reg_ack`` and ``reg_rdata``
+hold until ``reg_req`` falls. Every address holds one 32-bit word; bits not
 listed read as 0 and ignore writes. A read of an unlisted address returns 0.
 
 Global registers

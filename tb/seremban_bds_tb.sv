@@ -46,6 +46,7 @@ module seremban_bds_tb;
   localparam int H_MARK = 16;
   localparam int H_CYCLES = 17;
   localparam int H_END = 18;
+  localparam int H_HOLD = 19;
   localparam int D_BEAT = 0;
   localparam int D_WAIT = 1;
   localparam int D_SIGNAL = 2;
@@ -405,6 +406,9 @@ module seremban_bds_tb;
         add_host(H_MARK, 0, 0, 0, 0);
       end else if (keyword == "cycles") begin
         add_host(H_CYCLES, 0, 0, 0, 0);
+      end else if (keyword == "hold") begin
+        expect_fields(1, $fscanf(fd, "%d", value[0]));
+        add_host(H_HOLD, 0, 0, 0, value[0]);
       end else if (keyword == "end") begin
         add_host(H_END, 0, 0, 0, 0);
       end else begin
@@ -940,6 +944,7 @@ module seremban_bds_tb;
   // register host
 
   int host_reg_epoch = 0;
+  int reg_hold = 0;
 
   task automatic reg_access(input bit write, input logic [9:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit ok);
@@ -978,6 +983,19 @@ module seremban_bds_tb;
     rdata = reg_rdata;
     if (write && rdata !== 32'h0)
       fail($sformatf("reg_rdata %h during the acknowledge of a write", rdata));
+
+    // a slow host keeps reg_req high after the acknowledge, and the access must not repeat
+    for (int i = 0; i < reg_hold; i++) begin
+      @(posedge reg_clk);
+      if (reg_resets != epoch) begin
+        #(REG_DRIVE);
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack !== 1'b1 || reg_rdata !== rdata)
+        fail($sformatf("access to %h: reg_ack %b, reg_rdata %h after %h while reg_req is held", addr,
+                       reg_ack, reg_rdata, rdata));
+    end
     #(REG_DRIVE);
     reg_req = 1'b0;
     junk = xorshift(rng_junk);
@@ -1261,6 +1279,7 @@ module seremban_bds_tb;
         H_L16: check_l16(h_k[pc], int'(h_b[pc]));
         H_MARK: mark_cycle = cycle;
         H_CYCLES: $display("FIGURE cycles %0d", cycle - mark_cycle);
+        H_HOLD: reg_hold = h_k[pc];
         H_END: begin
           check_counters();
           finish_run();

@@ -562,6 +562,9 @@ def slow_host():
         if addr != set_base(0):
             case.write(addr, value)
     case.read(STATUS, 0x04, 0x15)
+    # the host holds reg_req for 10 reg_clk cycles after each acknowledge from here to the
+    # ignored writes, so an arm or an ignored write that the block repeated would be counted
+    case.host.append("hold 10")
     case.host.append(f"arm {late.index}")
     case.pending[0] = late
 
@@ -579,6 +582,7 @@ def slow_host():
     case.host.append(f"xwrite {set_base(1) + 0x4F:03x} 12345678")
     case.read(set_base(1) + 0x10, config0)
     case.read(set_base(1), coreset_word(armed.coreset))
+    case.host.append("hold 0")
     last = case.signal()
     case.host.append(f"signal {last}")
     case.dm.append(f"dwait {last}")
