@@ -5,7 +5,9 @@ One row for each run of the flow that decided something. Setup is the worst
 slack at SS and hold the worst at FF, both as the layout reported them (r01
 and r02 with ideal clocks before the tree). Overflow counts global-route edges
 over capacity, DRC the router's markers after detailed routing. Area is the
-standard-cell area without taps, fill and SRAMs.
+standard-cell area without taps, fill and SRAMs. ``signoff.csv`` is written
+by the sign-off command when it runs with ``--record`` (run r04), and later
+runs compare their main figures with it.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +52,23 @@ standard-cell area without taps, fill and SRAMs.
      - 0 signal, 69,269 supply
      - 12,380
      - 72,336
+   * - `r04 <r04_clean_grid.rst>`_
+     - 22151fe
+     - GDS, whole sign-off
+     - +77.5
+     - 0
+     - +10.1
+     - 66
+     - 0
+     - 12,266
+     - 71,458
+   * - `r05 <r05_signoff_pass.rst>`_
+     - efa1edb
+     - whole sign-off, SIGNOFF PASS
+     - +86.0 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 66
+     - 0
+     - 12,266
+     - 71,458
