@@ -460,23 +460,33 @@ module seremban_bds_tb;
 
   // clocks
 
-  // each clock edge is placed on the ideal grid, so the mean period is exact
+  // Each clock edge is placed on the ideal grid, rounded to whole picoseconds, so the mean
+  // period is exact. The waits are counted from the previous edge and not from $realtime,
+  // which one simulator truncates to whole nanoseconds in arithmetic.
   task automatic run_clk();
     longint half = 0;
+    longint edge_ps = 0;
+    longint wait_ps;
     forever begin
       half++;
-      #(half * period_ns / 2.0 - $realtime);
+      wait_ps = $rtoi(half * period_ns * 500.0 + 0.5) - edge_ps;
+      edge_ps += wait_ps;
+      #(wait_ps / 1000.0);
       clk = ~clk;
     end
   endtask
 
   task automatic run_reg_clk();
     longint half = 0;
-    #(reg_offset);
+    longint edge_ps = $rtoi(reg_offset * 1000.0 + 0.5);
+    longint wait_ps;
+    #(edge_ps / 1000.0);
     forever begin
       reg_clk = ~reg_clk;
       half++;
-      #(reg_offset + half * REG_PERIOD / 2.0 - $realtime);
+      wait_ps = $rtoi((reg_offset + half * REG_PERIOD / 2.0) * 1000.0 + 0.5) - edge_ps;
+      edge_ps += wait_ps;
+      #(wait_ps / 1000.0);
     end
   endtask
 
