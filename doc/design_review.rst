@@ -130,10 +130,9 @@ Testbench runs are named by their plusargs.
    * - Register port across a ``clk`` reset. The reset lands after the core
        has acknowledged, and the core repeats the access.
      - minor
-     - The port holds its request to the core low during the core's reset
-       and raises it again afterwards, and the core acts only on a fresh
-       rising request.
-     - ``+test=resets``, with a ``clk`` reset while a register write is
+     - The core leaves reset holding off new accesses until the port side
+       has withdrawn its request and answered (case S4 below).
+     - ``+test=resets``, with ``clk`` resets while a register write is
        pending
    * - Power above M7. The first plan put straps on M5, which is a signal
        layer.
@@ -178,3 +177,75 @@ Testbench runs are named by their plusargs.
      - Port budgets count from the mean clock arrival at the port registers,
        so insertion cancels and only their skew against the mean binds.
      - the sign-off clocks check (port-register skew)
+
+Second review
+=============
+
+A second review read the plan and the requirements again after the RTL
+freeze and reported five cases, each worked by hand. Each was turned into a
+bench case and run on the design as it stood (S1 to S4 failed there, S5
+passed), and the design was fixed at the cause where it failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1, a blind-decode trip cuts a candidate within the limit. With a
+       blind-decode limit of 2, candidates 0 and 1 are charged and sent.
+       Dispatch charges candidate 2 as soon as a decoder is free, which can
+       be while candidate 1's rows are held on the bus by ``rb_ready``. The
+       trip then cut candidate 1, which was within the limit, so the outcome
+       depended on back-pressure.
+     - serious
+     - Only a found-DCI trip raises the abort. A blind-decode or CCE trip
+       closes the candidate that tripped it and those after it, and the
+       candidate on the bus is sent to its last row.
+     - ``+test=limits``, an occasion whose candidate 1 is held on the bus
+       for 300 cycles while candidate 2 trips, and the CCE-limit case of R5;
+       the bench now treats any withdrawal of ``rb_valid`` without a found
+       trip as an error
+   * - S2, beats judged against the previous occasion's N_CCE. Buffer 0 runs
+       an occasion of N_CCE 16, and the demapper's beats for the next one
+       (N_CCE 48) wait in the input buffer. At release they entered at once,
+       before the host could write the new set, and every beat of CCEs 16 to
+       47 was dropped (192 beats), so the occasion was dropped.
+     - serious
+     - A beat leaves the input buffer only for an armed set whose buffer is
+       neither filled nor active, so it is judged against its own occasion's
+       N_CCE. The demapper can still run ahead of the host, and its beats
+       wait for the arm.
+     - ``+test=slow_host``, the refill of buffer 0 with N_CCE 48 while the
+       host is still writing the set, and the demapper starting before the
+       set is written
+   * - S3, hashing divisor. 38.213 10.1 divides by the largest candidate
+       count of the level over every carrier of the search space. For a USS
+       with N_CCE 48, level 4, two candidates for n_CI 1 and four for n_CI 0,
+       Y mod 12 = 0 and m = 1, the first CCE is 4 (3 + 1) = 16, but the block
+       divided by its own count and gave 28. The model had the same formula,
+       so no test could see it.
+     - serious
+     - ``SS_MAX_CANDIDATES`` per search space holds M_max for each level.
+       A USS divides by the larger of M_max and M, a CSS by M, and M stays
+       the number of candidates enumerated. The model and its hand-worked
+       test follow.
+     - ``+test=headers`` with this case (RNTI 13, slot 0, CORESET index 0)
+       and a second search space with M_max at every level, and the model's
+       test of the divisor
+   * - S4, a short ``clk`` reset during a register access. A 3 ns reset lands
+       after the core has acknowledged an arm and the port side has taken the
+       acknowledge. The core leaves reset about 5 ns later, still sees the
+       request high through its synchronizer, and performs the arm again,
+       so a set with a cleared configuration is armed and the host's
+       rewrites of it are ignored.
+     - serious
+     - The core leaves reset holding a flag that crosses to the port side.
+       The port side withdraws its request and answers, the core clears the
+       flag only then, and the port side raises the request again only for
+       an access that ``reg_ack`` has not answered.
+     - ``+test=resets``, two 3 ns ``clk`` resets during a write, one before
+       and one after the port side has taken the acknowledge
+

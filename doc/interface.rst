@@ -179,20 +179,19 @@ simply k.
 Beat handling
 ~~~~~~~~~~~~~
 
-* A beat whose bank is 6 or 7, or whose CCE is at or beyond the N_CCE that
-  the buffer's configuration set holds when the beat leaves the input buffer,
-  is dropped and counted in ``CNT_DROPPED_BEATS``. It still ends the occasion
-  if bit 127 is set. The host must therefore write the set's ``CORESET``
-  register before the demapper's first beat of the occasion, even when it
-  arms the set later. Beats taken before that are judged against the N_CCE
-  that the set held then (0 after a ``clk`` reset).
+* A beat leaves the two-entry input buffer only when its buffer is free
+  (its last REG has not arrived and its occasion is not active) and the
+  buffer's set is armed. Until then it waits, and ``dm_ready`` is low while
+  both entries are full. A waiting beat also holds back the beats behind it,
+  so the demapper should fill the buffers alternately, and the host must arm
+  a set before the demapper can fill its buffer. The demapper can start an
+  occasion before the host has written the set, and its beats then wait for
+  the arm.
+* A beat whose bank is 6 or 7, or whose CCE is at or beyond the N_CCE of the
+  armed set, is dropped when it leaves the input buffer and counted in
+  ``CNT_DROPPED_BEATS``. It still ends the occasion if bit 127 is set.
 * The first beat to a CCE of a buffer loads its quality sum, and later beats
   to the same CCE add to it, saturating at 2047.
-* A beat for a buffer that is not free (its last REG already arrived and the
-  occasion has not been released) waits in the two-entry input buffer.
-  ``dm_ready`` is low while both entries are full. A waiting beat also holds
-  back the beats behind it, so the demapper should fill the buffers
-  alternately.
 * A beat for a free buffer is written to the CCE store in the cycle after it
   leaves the input buffer. The write takes the bank's SRAM port, and a read of
   the same bank in that cycle is repeated in the next cycle (demapper writes
@@ -326,6 +325,12 @@ ignored and counted in ``CNT_IGNORED_WRITES``. Reads always return the stored va
      - ``SS_CANDIDATES``
      - 3:0, 7:4, 11:8, 15:12, 19:16 candidates M at levels 1, 2, 4, 8 and 16
        (0 to 8)
+   * - 0x30 + s
+     - ``SS_MAX_CANDIDATES``
+     - 3:0, 7:4, 11:8, 15:12, 19:16 largest candidate count M_max at levels
+       1, 2, 4, 8 and 16 over every n_CI configured for the search space
+       (0 to 8); a value below the level's M, 0 included, stands for M, and
+       a common search space ignores the register
 
 A non-interleaved CORESET uses bundles of 6 whatever ``MAPPING`` holds. An
 interleaved one needs L_B of 2 or 6 for D = 1 and of D or 6 otherwise, and
@@ -336,7 +341,8 @@ Occasion flow
 -------------
 
 A buffer is free, filled (its last REG has arrived), active (enumerated and
-dispatched) and released back to free.
+dispatched) and released back to free. Its beats are taken only while its set
+is armed.
 
 1. The host writes set b and writes its ``ARM`` register last.
 2. The demapper writes the REGs of buffer b. The beat with bit 127 set fills
@@ -353,7 +359,10 @@ dispatched) and released back to free.
    * Y = 0 for a common search space. For a UE-specific one,
      Y(-1) is the RNTI and Y(k) = (A_p Y(k-1)) mod 65537 for k = 0 to n, with
      A_p = 39827, 39829 or 39839 for p mod 3 = 0, 1 or 2 (38.213 10.1).
-   * first CCE = L ((Y + floor(m N_CCE / (L M)) + n_CI) mod floor(N_CCE / L)).
+   * first CCE = L ((Y + floor(m N_CCE / (L M')) + n_CI) mod floor(N_CCE / L)),
+     where M' is the larger of M and ``SS_MAX_CANDIDATES`` for a UE-specific
+     search space and M for a common one (38.213 10.1 divides by the largest
+     count over all carriers of the search space).
      A level with L above N_CCE gives no candidate.
    * quality = the sum of the quality sums of its L CCEs.
 
@@ -376,8 +385,11 @@ dispatched) and released back to free.
    would then exceed its limit, that limit trips. Each CRC pass charges one
    found DCI, and the found count trips its limit when it reaches it. A
    limit of 0 trips when the occasion becomes active.
-8. A tripped limit closes the candidate that tripped it and every candidate
-   not yet sent, and cuts the candidate on the row bus (see `Abort`_).
+8. A blind-decode or CCE trip closes the candidate that tripped it and every
+   candidate after it. Every candidate charged before it is sent in full and
+   awaits its result, whatever the row bus's back-pressure. A found-DCI trip
+   closes every candidate not yet sent and also cuts the candidate on the
+   row bus (see `Abort`_).
 9. The occasion is released when every entry has been sent or closed and no
    sent candidate awaits its result. Release clears the arm bit and frees the
    buffer, and counts ``CNT_OCCASIONS``.
@@ -394,9 +406,9 @@ Decoder choice
 A decoder is free when no candidate is being sent to it and no candidate that
 it received awaits its result. A candidate goes to decoder 0 if it is free,
 else to decoder 1 if it is free, else it waits. It is charged against the
-limits when it is handed to a free decoder, so a candidate that trips the
-blind-decode or CCE limit also cuts the candidate then on its way to the
-other decoder.
+limits when it is handed to a free decoder. A candidate that trips the
+blind-decode or CCE limit then is closed, and the candidate still on its way
+to the other decoder is sent to the end.
 
 Row bus
 -------
@@ -504,8 +516,8 @@ one cycle apply port 0's and count port 1's as stale.
 Abort
 -----
 
-When a limit trips, the candidate on the row bus (header sent, last row not
-yet transferred) is cut: its ``rb_valid`` falls and no more of its beats are
+When the found-DCI limit trips, the candidate on the row bus (header sent,
+last row not yet transferred) is cut: its ``rb_valid`` falls and no more of its beats are
 sent. ``rb_valid`` is low at the latest in the fifth cycle after the cycle in
 which the tripping result is valid at ``res0_valid`` or ``res1_valid``, even
 while the output stage is stalled by ``rb_ready``. A cut candidate receives no
@@ -526,14 +538,19 @@ Reset of one domain
   ``DRAIN`` to 2048.
 * After the release, dispatch waits ``DRAIN`` cycles, so that results of
   candidates sent before the reset arrive while nothing awaits them and are
-  counted as stale. A demapper beat and a register access are taken in the
-  first cycle after the release.
-* A register access that the core had not acknowledged when the reset
-  asserted is performed after the release. An access that the core had
-  performed just before the reset, but whose acknowledge had not yet reached
-  the port side, is performed again after the release. Because the reset
-  clears the arm bits, the host rewrites both configuration sets after a
-  ``clk`` reset and arms them last.
+  counted as stale. A demapper beat is taken in the first cycle after the
+  release, and it waits in the input buffer until its set is armed again. A
+  register access requested in the first cycle after the release is served.
+* The port side learns of the reset through a synchronizer, at the second
+  rising ``reg_clk`` edge after the core entered reset. It then withdraws its
+  request, and the core takes no access until the port side has answered.
+  An access whose acknowledge the port side had taken before that is
+  answered by ``reg_ack`` as usual and is never performed again. If the core
+  performed it before the reset, the reset has cleared its effect. Every
+  other access that is pending when ``rst_n`` falls, or requested during the
+  reset, is performed exactly once after the release and answered then.
+  Because the reset clears the configuration and the arm bits, the host
+  rewrites both configuration sets after a ``clk`` reset and arms them last.
 
 ``reg_clk`` reset (``reg_rst_n`` low):
 

@@ -9,7 +9,7 @@ hashing function of 3GPP TS 38.213, clause 10.1, removes duplicates and orders
 the rest. It then reads each candidate's REGs in transmission order,
 descrambles and rate-recovers its LLRs into rows of 64, and sends a header and
 the rows to a free decoder. Decoder results count against the occasion's
-limits, and a tripped limit aborts the candidates that are left. The block is
+limits, and a tripped limit closes the candidates that are left. The block is
 one flat ASAP7 macro at 983.04 MHz with about 64,000 placed standard cells and
 six ``fakeram_256x128``, and ``seremban_bds`` is also the name of its only
 sign-off level.
@@ -23,7 +23,9 @@ Data flow
 An occasion passes through the block in the order of Seremban-BDS interface,
 section Occasion flow. The host writes a configuration set and arms it, the
 demapper writes the REGs of the same occasion buffer, and enumeration starts
-once the buffer holds its last REG and the set is armed. The enumerator walks
+once the buffer holds its last REG. The input buffer lets a beat through only
+to an armed set that is not filled or active, so every beat is judged against
+the N_CCE of its own occasion, even when the demapper runs ahead of the host. The enumerator walks
 the search spaces and levels one at a time, and the selector inserts each
 candidate with its summed CCE quality into a sorted table of ``CANDIDATES``
 entries. The plan put it at 48, with 44 to 64 accepted after trial synthesis.
@@ -149,10 +151,14 @@ each of the eight accumulate rows of the lanes, which together hold more than
 half of the flops and are idle in most cycles.
 
 A ``clk`` reset alone clears the occasion state, the candidate table, the
-counters, the arm bits and the row bus, and empties both buffers. The
-register port holds a pending request and raises it to the core again after
-the core leaves reset, and the core acts only on a fresh rising request. A
-``reg_clk`` reset alone clears the port side of the handshake. The core then
+counters, the arm bits and the row bus, and empties both buffers. The core
+leaves reset holding a flag, which crosses to the port side through a
+synchronizer. The port side withdraws its request, answers through a second
+synchronizer, and raises the request again only for an access that
+``reg_ack`` has not answered. The core clears the flag once it sees the answer
+with the request low, so it never takes a request level from before the reset
+as a new access, and no access waits for a rising request that does not come.
+A ``reg_clk`` reset alone clears the port side of the handshake. The core then
 sees the request fall and completes its own side, and a write that the core
 has performed stays done. The outcomes at the ports are those of
 Seremban-BDS interface, section Reset of one domain.
@@ -355,12 +361,17 @@ Limits and abort
 Limits are charged and tripped as Seremban-BDS interface, section Occasion
 flow, states. Dispatch charges the blind decode and the CCEs before it sends
 the header, with a 128-bit mask per occasion marking the CCEs already
-counted, so a result only adds to the found count. Each table entry has an
+counted, so a result only adds to the found count. Dispatch prepares and
+charges a candidate while the one before it is still on the row bus, so only
+a found-DCI trip raises the abort. A blind-decode or CCE trip closes the
+candidate being charged and the rest of the table, and the candidate on the
+bus runs to its last row, so its outcome never depends on back-pressure. Each table entry has an
 awaiting bit, set when the candidate's last row is accepted and cleared by its
 result, which separates a live result from a stale one. After a ``clk`` reset
 a counter loaded from ``DRAIN`` holds dispatch back.
 
-The abort path from a result pin takes four register stages:
+The abort path from a result pin to a found-DCI trip takes four register
+stages:
 
 1. the result register at the east pins
 2. the found count, with its add of one or two passes and the compare
@@ -397,7 +408,11 @@ RTL freeze and outline
 ----------------------
 
 The RTL is frozen at commit f1ee925. From then on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+from a report, a review or a failing test, named in its commit. The cases S1
+to S4 of the second review (Seremban-BDS design review table, section Second
+review) changed ``bds_dispatch``, ``bds_dm_input``, ``bds_enumerator``,
+``bds_regs`` and ``bds_reg_port`` after the freeze, and the outline stayed as
+frozen.
 
 The outline was fixed at freeze from the placed design of run r03 after the
 scan swap, whose cells, taps and SRAMs take 20,032 um2. At 56% that asks for

@@ -32,6 +32,7 @@ class SearchSpace:
     scr_rnti: int
     scr_id: int
     candidates: tuple
+    max_candidates: tuple = (0, 0, 0, 0, 0)
 
 
 @dataclass(frozen=True)

@@ -12,12 +12,20 @@ def hash_offset(coreset, space):
     return y
 
 
+def divisor_count(space, level, count):
+    """M_max of the level for a USS, never below the carrier's own count; M_L for a CSS."""
+    if not space.ue_specific:
+        return count
+    return max(count, space.max_candidates[LEVELS.index(level)])
+
+
 def first_cces(coreset, space, level, count):
     if level > coreset.n_cce:
         return []
     y = hash_offset(coreset, space)
     slots = coreset.n_cce // level
-    return [level * ((y + m * coreset.n_cce // (level * count) + space.n_ci) % slots)
+    divisor = level * divisor_count(space, level, count)
+    return [level * ((y + m * coreset.n_cce // divisor + space.n_ci) % slots)
             for m in range(count)]
 
 

@@ -50,3 +50,16 @@ def test_enumeration_order():
               space(candidates=(0, 2, 0, 0, 0))]
     order = [(c["ss"], c["level"], c["m"]) for c in enumerate_candidates(Coreset(16, 0, 1, 0, False), spaces)]
     assert order == [(1, 1, 0), (1, 4, 0), (2, 2, 0), (2, 2, 1)]
+
+
+def test_largest_count_over_carriers():
+    # 39827 * 13 = 517751 = 7 * 65537 + 58992, and 58992 mod 12 = 0; for n_CI 1 with two
+    # level-4 candidates of four over all carriers, m = 1 starts at 4 (floor(48/16) + 1) = 16
+    carrier = space(rnti=13, n_ci=1, candidates=(0, 0, 2, 0, 0), max_candidates=(0, 0, 4, 0, 0))
+    coreset = Coreset(48, 0, 1, 0, False)
+    assert hash_offset(coreset, carrier) == 58992
+    assert first_cces(coreset, [carrier]) == [4, 16]
+    # a count written below the carrier's own, and any count of a CSS, leave the carrier's
+    assert first_cces(coreset, [space(rnti=13, n_ci=1, max_candidates=(0, 0, 1, 0, 0))]) == [4, 28]
+    common = space(ue_specific=False, n_ci=1, max_candidates=(0, 0, 4, 0, 0))
+    assert first_cces(coreset, [common]) == [4, 28]

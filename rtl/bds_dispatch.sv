@@ -132,6 +132,7 @@ module bds_dispatch (
   logic [7:0]  cce_next;
   logic        zero_limit;
   logic        trip;
+  logic        cut;
   logic        last_entry;
   logic        quiet;
   logic [1:0]  free;
@@ -237,6 +238,11 @@ module bds_dispatch (
     end
   end
 
+  // only the found limit cuts the candidate on the bus, because a blind-decode
+  // or CCE trip comes from the candidate being charged and the ones sent before
+  // it were within the limits
+  assign cut = trip && found_trip_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
@@ -253,7 +259,7 @@ module bds_dispatch (
     end else begin
       release_active <= 1'b0;
       abort_event <= trip;
-      abort_q <= trip || (abort_q && !abort_last_q);
+      abort_q <= cut || (abort_q && !abort_last_q);
       abort_last_q <= abort_q;
       quiet_q <= quiet;
 

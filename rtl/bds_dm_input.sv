@@ -107,7 +107,10 @@ module bds_dm_input (
   assign head_bank = head[118:116];
   assign head_n_cce = head_buffer ? n_cce1 : n_cce0;
   assign head_drop = head_bank > 3'd5 || {1'b0, head_cce} >= head_n_cce;
-  assign pop = count_q != 2'd0 && !filled_q[head_buffer] && !active_q[head_buffer];
+  // a beat waits until its set is armed, so that it is judged against the
+  // N_CCE of its own occasion. release_set covers the cycle in which the arm
+  // bit of a released set is still high.
+  assign pop = count_q != 2'd0 && armed[head_buffer] && !release_set[head_buffer] && !filled_q[head_buffer] && !active_q[head_buffer];
   assign take = pop && !head_drop;
 
   // store write in the cycle after the beat leaves the buffer

@@ -16,6 +16,7 @@ module bds_enumerator (
   input  logic [127:0] ss_scr_rnti,
   input  logic [127:0] ss_scr_id,
   input  logic [159:0] ss_candidates,
+  input  logic [159:0] ss_max_candidates,
   // quality table read
   output logic [7:0]   quality_index,
   input  logic [10:0]  quality_sum,
@@ -59,6 +60,7 @@ module bds_enumerator (
   logic [2:0]  level_q;
   logic [3:0]  m_q;
   logic [3:0]  m_total_q;
+  logic [3:0]  m_divisor_q;
   logic [7:0]  span_q;
   logic [11:0] numerator_q;
   logic [7:0]  offset_q;
@@ -79,7 +81,10 @@ module bds_enumerator (
   logic [17:0] folded;
   logic [16:0] reduced;
   logic [3:0]  m_total;
+  logic [3:0]  m_max;
+  logic [3:0]  m_divisor;
   logic [19:0] space_candidates;
+  logic [19:0] space_max_candidates;
   logic [7:0]  span;
   logic [4:0]  level_size;
   logic [7:0]  divisor;
@@ -95,6 +100,7 @@ module bds_enumerator (
   assign key_space = {ss_scr_rnti[16*space_q+:16], ss_scr_id[16*space_q+:16], ss_payload[8*space_q+:8]};
   assign key_other = {ss_scr_rnti[16*other_q+:16], ss_scr_id[16*other_q+:16], ss_payload[8*other_q+:8]};
   assign space_candidates = ss_candidates[20*space_q+:20];
+  assign space_max_candidates = ss_max_candidates[20*space_q+:20];
 
   always_comb begin
     case (level_q)
@@ -105,6 +111,13 @@ module bds_enumerator (
       default: m_total = space_candidates[19:16];
     endcase
   end
+
+  assign m_max = space_max_candidates[4*level_q+:4];
+
+  // the divisor of a USS is the largest count of the level over all carriers
+  // (M_max), taken as the carrier's own count when written lower, and a CSS
+  // always divides by its own count
+  assign m_divisor = ss_ue[space_q] && m_max > m_total ? m_max : m_total;
   assign level_size = 5'd1 << level_q;
   assign span = cfg_n_cce >> level_q;
   assign space_last = space_q == 3'd7;
@@ -124,7 +137,7 @@ module bds_enumerator (
   assign reduced = folded[17] ? 17'(folded + 18'd65537) : folded[16:0];
 
   // restoring divider, one quotient bit a cycle
-  assign divisor = state_q == QUOTIENT ? {4'd0, m_total_q} : span_q;
+  assign divisor = state_q == QUOTIENT ? {4'd0, m_divisor_q} : span_q;
   assign trial = {1'b0, remainder_q, dividend_q[16]} - {2'b00, divisor};
   assign fits = !trial[9];
   assign remainder_next = fits ? trial[7:0] : {remainder_q[6:0], dividend_q[16]};
@@ -207,6 +220,7 @@ module bds_enumerator (
           dividend_q <= y_q;
           count_q <= 5'd17;
           m_total_q <= m_total;
+          m_divisor_q <= m_divisor;
           span_q <= span;
           if (m_total != 4'd0 && span != 8'd0) begin
             state_q <= OFFSET;

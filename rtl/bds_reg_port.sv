@@ -13,10 +13,14 @@ module bds_reg_port (
   output logic [9:0]  core_addr,
   output logic [31:0] core_wdata,
   input  logic        core_ack,
-  input  logic [31:0] core_rdata
+  input  logic [31:0] core_rdata,
+  input  logic        core_hold,
+  output logic        core_answer
 );
 
   logic ack_sync;
+  logic hold_sync;
+  logic answer_q;
   logic request_q;
   logic ack_q;
   logic start;
@@ -29,22 +33,32 @@ module bds_reg_port (
     .q   (ack_sync)
   );
 
+  bds_sync u_hold_sync (
+    .clk (reg_clk),
+    .d   (core_hold),
+    .q   (hold_sync)
+  );
+
   // a new access waits until the core has dropped the acknowledge of the last one
-  assign start = reg_req && !request_q && !ack_q && !ack_sync;
+  assign start = reg_req && !request_q && !ack_q && !ack_sync && !hold_sync && !answer_q;
   assign done = request_q && ack_sync;
 
-  // request to the core, dropped as soon as its acknowledge is seen
+  // request to the core, dropped when its acknowledge is seen or when the core
+  // holds after a clk reset; only an access that reg_ack has not answered is
+  // raised again after the answer
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_q <= 1'b0;
+      answer_q <= 1'b0;
       ack_q <= 1'b0;
       reg_rdata <= '0;
     end else begin
       if (start) begin
         request_q <= 1'b1;
-      end else if (done) begin
+      end else if (done || hold_sync) begin
         request_q <= 1'b0;
       end
+      answer_q <= hold_sync && !request_q;
       if (done) begin
         ack_q <= 1'b1;
         reg_rdata <= core_write ? '0 : core_rdata;
@@ -69,6 +83,7 @@ module bds_reg_port (
   end
 
   assign core_req = request_q;
+  assign core_answer = answer_q;
   assign reg_ack = ack_q && reg_rst_n;
 
 endmodule

@@ -9,6 +9,8 @@ module bds_regs (
   input  logic [31:0]  port_wdata,
   output logic         port_ack,
   output logic [31:0]  port_rdata,
+  output logic         port_hold,
+  input  logic         port_answer,
   // occasion state
   input  logic [1:0]   filled,
   input  logic [1:0]   active,
@@ -53,12 +55,15 @@ module bds_regs (
   output logic [127:0] ss_rnti,
   output logic [127:0] ss_scr_rnti,
   output logic [127:0] ss_scr_id,
-  output logic [159:0] ss_candidates
+  output logic [159:0] ss_candidates,
+  output logic [159:0] ss_max_candidates
 );
 
   localparam int COUNTERS = 9;
 
   logic        req_sync;
+  logic        answer_sync;
+  logic        hold_q;
   logic        ack_q;
   logic        access;
   logic        write_access;
@@ -67,6 +72,7 @@ module bds_regs (
   logic [7:0]  offset;
   logic        head_listed;
   logic        ss_listed;
+  logic        max_listed;
   logic [2:0]  ss_index;
 
   logic [1:0]  arm_q;
@@ -100,6 +106,7 @@ module bds_regs (
   logic [15:0] scr_rnti_q [2][8];
   logic [15:0] scr_id_q [2][8];
   logic [19:0] candidates_q [2][8];
+  logic [19:0] max_candidates_q [2][8];
 
   // clk side of the handshake
   bds_sync u_req_sync (
@@ -108,12 +115,30 @@ module bds_regs (
     .q   (req_sync)
   );
 
-  assign access = req_sync && !ack_q;
+  bds_sync u_answer_sync (
+    .clk (clk),
+    .d   (port_answer),
+    .q   (answer_sync)
+  );
+
+  // hold after a reset until the port side has withdrawn its request, so that
+  // a request level from before the reset is never taken as a new access
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_q <= 1'b1;
+    end else if (answer_sync && !req_sync) begin
+      hold_q <= 1'b0;
+    end
+  end
+
+  assign port_hold = hold_q;
+  assign access = req_sync && !ack_q && !hold_q;
   assign write_access = access && port_write;
   assign offset = port_addr[7:0];
   assign ss_index = 3'(offset[5:2] - 4'd4);
   assign head_listed = offset[7:2] == 6'd0;
   assign ss_listed = offset >= 8'h10 && offset <= 8'h2f;
+  assign max_listed = offset >= 8'h30 && offset <= 8'h37;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,8 +226,8 @@ module bds_regs (
     assign limit_found_q[b] = limit_found_r;
 
     for (genvar s = 0; s < 8; s++) begin : gen_ss
-      logic [3:0]  ss_enable;
-      logic [3:0]  ss_clk;
+      logic [4:0]  ss_enable;
+      logic [4:0]  ss_clk;
       logic        enabled_r;
       logic        ue_r;
       logic [2:0]  priority_r;
@@ -212,9 +237,14 @@ module bds_regs (
       logic [15:0] scr_rnti_r;
       logic [15:0] scr_id_r;
       logic [19:0] candidates_r;
+      logic [19:0] max_candidates_r;
 
-      for (genvar w = 0; w < 4; w++) begin : gen_word
-        assign ss_enable[w] = (open_write && offset == 8'h10 + 4 * s + w) || !rst_n;
+      for (genvar w = 0; w < 5; w++) begin : gen_word
+        if (w < 4) begin : gen_main
+          assign ss_enable[w] = (open_write && offset == 8'h10 + 4 * s + w) || !rst_n;
+        end else begin : gen_max
+          assign ss_enable[w] = (open_write && offset == 8'h30 + s) || !rst_n;
+        end
 
         bds_clock_gate u_gate (
           .clk         (clk),
@@ -245,6 +275,10 @@ module bds_regs (
         candidates_r <= rst_n ? port_wdata[19:0] : '0;
       end
 
+      always_ff @(posedge ss_clk[4]) begin
+        max_candidates_r <= rst_n ? port_wdata[19:0] : '0;
+      end
+
       assign enabled_q[b][s] = enabled_r;
       assign ue_q[b][s] = ue_r;
       assign priority_q[b][s] = priority_r;
@@ -254,6 +288,7 @@ module bds_regs (
       assign scr_rnti_q[b][s] = scr_rnti_r;
       assign scr_id_q[b][s] = scr_id_r;
       assign candidates_q[b][s] = candidates_r;
+      assign max_candidates_q[b][s] = max_candidates_r;
     end
   end
 
@@ -363,6 +398,8 @@ module bds_regs (
           2'd2: set_word[b] = {16'd0, scr_id_q[b][ss_index]};
           default: set_word[b] = {12'd0, candidates_q[b][ss_index]};
         endcase
+      end else if (max_listed) begin
+        set_word[b] = {12'd0, max_candidates_q[b][offset[2:0]]};
       end
     end
   end
@@ -401,6 +438,7 @@ module bds_regs (
     assign ss_scr_rnti[16*s+:16] = scr_rnti_q[active_buffer][s];
     assign ss_scr_id[16*s+:16] = scr_id_q[active_buffer][s];
     assign ss_candidates[20*s+:20] = candidates_q[active_buffer][s];
+    assign ss_max_candidates[20*s+:20] = max_candidates_q[active_buffer][s];
   end
 
 endmodule

@@ -25,6 +25,7 @@ module seremban_bds_tb;
   localparam int MODE_TRIP_STALL = 1;
   localparam int MODE_TRIP_STALL_PAIR = 2;
   localparam int MODE_PAIR = 3;
+  localparam int MODE_LIMIT_STALL = 4;
 
   // script operations
   localparam int H_WRITE = 0;
@@ -513,8 +514,9 @@ module seremban_bds_tb;
 
   // clk side monitor and decoder models
 
-  function automatic bit may_trip(int o);
-    return occ_zero[o] != 0 || occ_trip[o] >= 0 || occ_found_trip[o] != 0 || occ_dropped[o] != 0;
+  // only the found limit may cut a candidate that has its header on the bus
+  function automatic bit may_cut(int o);
+    return occ_zero[o] != 0 || occ_found_trip[o] != 0 || occ_dropped[o] != 0;
   endfunction
 
   function automatic int sent_limit(int o);
@@ -622,7 +624,7 @@ module seremban_bds_tb;
     int ci;
     exp_count[10]++;
     if (dec_open[d]) begin
-      if (may_trip(cand_occ[dec_cand[d]]))
+      if (may_cut(cand_occ[dec_cand[d]]))
         cand_state[dec_cand[d]] = CAND_CUT;
       else
         fail($sformatf("header on decoder %0d before the last row of candidate %0d",
@@ -653,6 +655,12 @@ module seremban_bds_tb;
                      cand_header[ci][255:0]));
     if (verbose)
       $display("cycle %0d: occasion %0d candidate %0d header to decoder %0d", cycle, o, index, d);
+    // hold the last candidate within a blind-decode or CCE limit on the bus while the next
+    // one is charged and trips
+    if (occ_mode[o] == MODE_LIMIT_STALL && index == occ_trip[o] - 1) begin
+      stall[d] = 1'b1;
+      stall_end[d] = cycle + 300;
+    end
     occ_next[o] = index + 1;
     dec_open[d] = 1'b1;
     dec_cand[d] = ci;
@@ -706,7 +714,7 @@ module seremban_bds_tb;
       b = int'(pv_tag[d][6]);
       o = cur_occ[b];
       if (!v) begin
-        if (o == NO_OCCASION || !may_trip(o))
+        if (o == NO_OCCASION || !may_cut(o))
           fail($sformatf("rb_valid[%0d] withdrawn before its beat transferred, with no abort", d));
         else begin
           occ_withdrawn[o] = 1;
@@ -1090,7 +1098,7 @@ module seremban_bds_tb;
       if (cand_state[first + i] == CAND_AWAITING)
         fail($sformatf("occasion %0d released while candidate %0d awaits its result", o, i));
       if (cand_state[first + i] == CAND_OPEN) begin
-        if (may_trip(o))
+        if (may_cut(o))
           cand_state[first + i] = CAND_CUT;
         else
           fail($sformatf("occasion %0d released before the last row of candidate %0d", o, i));
@@ -1105,9 +1113,9 @@ module seremban_bds_tb;
       if (h > sent_limit(o))
         fail($sformatf("occasion %0d: %0d candidates sent, at most %0d allowed", o, h, sent_limit(o)));
     end else if (occ_trip[o] >= 0) begin
-      if (h < occ_trip[o] - 1 || h > occ_trip[o])
-        fail($sformatf("occasion %0d: %0d candidates sent, expected %0d or %0d before the limit",
-                       o, h, occ_trip[o] - 1, occ_trip[o]));
+      if (h != occ_trip[o])
+        fail($sformatf("occasion %0d: %0d candidates sent, expected the %0d before the limit", o,
+                       h, occ_trip[o]));
     end else if (h != occ_ncand[o])
       fail($sformatf("occasion %0d: %0d of %0d candidates sent", o, h, occ_ncand[o]));
     tripped = occ_dropped[o] == 0 &&

@@ -29,7 +29,7 @@ CNT_DROPPED_OCCASIONS = 0x006
 L16_READS = 0x00E
 
 # occasion result modes of the bench's decoders
-MODE_NORMAL, MODE_TRIP_STALL, MODE_TRIP_STALL_PAIR, MODE_PAIR = range(4)
+MODE_NORMAL, MODE_TRIP_STALL, MODE_TRIP_STALL_PAIR, MODE_PAIR, MODE_LIMIT_STALL = range(5)
 
 # reset conditions of the bench
 COND_NONE, COND_RB_VALID, COND_DM_STREAM, COND_REQ_WAIT, COND_REQ_ACK, COND_ACK_ONLY = range(6)
@@ -60,6 +60,10 @@ def space_words(space):
     return config, space.rnti | space.scr_rnti << 16, space.scr_id, candidates
 
 
+def max_word(space):
+    return sum(m << 4 * i for i, m in enumerate(space.max_candidates))
+
+
 def set_image(coreset, spaces, limits):
     image = {0: coreset_word(coreset), 1: mapping_word(coreset), 2: limits_word(limits)}
     for s, space in enumerate(spaces):
@@ -68,12 +72,15 @@ def set_image(coreset, spaces, limits):
             continue
         for i, word in enumerate(space_words(space)):
             image[0x10 + 4 * s + i] = word
+        image[0x30 + s] = max_word(space)
     return image
 
 
-def uss(rnti, priority, payload, candidates, cell_id=1, scr_rnti=None, n_ci=0):
+def uss(rnti, priority, payload, candidates, cell_id=1, scr_rnti=None, n_ci=0,
+        max_candidates=(0, 0, 0, 0, 0)):
     return SearchSpace(True, True, priority, n_ci, payload, rnti,
-                       rnti if scr_rnti is None else scr_rnti, cell_id, tuple(candidates))
+                       rnti if scr_rnti is None else scr_rnti, cell_id, tuple(candidates),
+                       tuple(max_candidates))
 
 
 def css(rnti, priority, payload, candidates, cell_id=1):
@@ -317,6 +324,20 @@ def reg_order():
         case.pending[occ.buffer] = occ
         case.release(occ)
         case.host.append(f"l16 2 {occ.l16_reads()}")
+    # 3 symbols, bundles of 3, interleaver size 6, shift 0: the first window of the level-16
+    # candidate at CCE 0 holds the first REGs of CCEs 0, 3, 6 and 9, and needs one bank more
+    # than once, so the window is read again until every REG has come
+    for i, (n_cce, shift) in enumerate([(48, 0), (96, 0)]):
+        shape = coreset(n_cce, 3, True, 3, 6, shift=shift, slot=rng.randrange(80),
+                        coreset_id=rng.randrange(12))
+        occ = case.occasion(i % 2, shape, [css(0xFFFF, 3, 100, (0, 0, 0, 1, 1), cell_id=5)])
+        assert occ.l16_reads() > 27
+        go = case.configure(occ)
+        case.dm.append(f"dwait {go}")
+        case.beats(occ.beats)
+        case.pending[occ.buffer] = occ
+        case.release(occ)
+        case.host.append(f"l16 2 {occ.l16_reads()}")
     return case
 
 
@@ -353,6 +374,16 @@ def headers():
                          [uss(0x0ABC, 5, 70, (2, 2, 1, 1, 1), cell_id=9), css(0xFFFF, 5, 70, (1, 1, 1, 1, 1))])
     assert not any(c["level"] > 4 for c in tiny.candidates)
     case.standard(tiny)
+    # a carrier with fewer level-4 candidates than the largest over all carriers: hashing
+    # divides by the largest (4), so candidate 1 of n_CI 1 starts at CCE 16, not 28
+    spread = case.occasion(1, coreset(48, slot=0, coreset_id=0),
+                           [uss(13, 2, 44, (0, 0, 2, 0, 0), cell_id=10, n_ci=1,
+                                max_candidates=(0, 0, 4, 0, 0)),
+                            uss(0x0ABC, 1, 70, (2, 2, 2, 2, 1), cell_id=9, n_ci=2,
+                                max_candidates=(3, 4, 5, 6, 2))])
+    assert sorted(c["first_cce"] for c in spread.candidates if c["level"] == 4
+                  and c["ss_mask"] & 1) == [4, 16]
+    case.standard(spread)
     return case
 
 
@@ -387,6 +418,13 @@ def limits():
     case.standard(declined)
     case.release(declined)
     case.host.append("counters")
+    # a blind-decode limit of 2 trips on candidate 2 while candidate 1 is held on the bus, and
+    # candidate 1 must still be sent in full and answered
+    held = case.occasion(buffer, small, spaces, limits=Limits(2, 255, 255), mode=MODE_LIMIT_STALL)
+    assert held.trip == 2
+    case.standard(held)
+    case.release(held)
+    buffer ^= 1
     after = case.occasion(buffer, small, mixed_spaces(rng))
     case.standard(after)
     return case
@@ -404,7 +442,6 @@ def stale():
     case.read(STATUS, 0x40, 0x7F)
     case.read(DRAIN, 2048)
     case.read(set_base(0), 0)
-    case.host.append(f"expect {CNT_DROPPED_BEATS:03x} 1")
     case.host.append("counters")
     # next occasion in the same buffer with a found limit of 1 and failing CRCs runs to the end
     again = case.occasion(0, shape, [uss(0x3333, 2, 44, (0, 2, 2, 0, 0), cell_id=9)],
@@ -417,6 +454,8 @@ def stale():
                           [uss(0x4444, 2, 33, (0, 2, 2, 1, 0), cell_id=40000)],
                           limits=Limits(255, 255, 2), passes={0}, duplicate={0, 2}, twin={1, 3})
     case.standard(twice)
+    # the bank-7 beat of the first cycle after the reset waited for this arm and is dropped now
+    case.host.append(f"expect {CNT_DROPPED_BEATS:03x} 1")
     case.release(again)
     # short occasions are dropped and counted, and the buffer is used again at once
     short = case.occasion(0, shape, [uss(0x3333, 2, 44, (0, 2, 2, 0, 0), cell_id=9)], cut=1)
@@ -515,6 +554,24 @@ def resets():
     case.write(DRAIN, 2048)
     g = case.occasion(1, small, [uss(0x1010, 2, 70, (1, 1, 1, 1, 0), cell_id=4)])
     case.standard(g)
+    case.release_all()
+
+    # clk resets of 3 ns during a write: reg_req rises 2 ns after a reg_clk edge, the port side
+    # raises its request at the next edge and the core acknowledges about 3 ns later
+    # 4: the core has performed the write, but the port side has not yet taken the acknowledge,
+    #    so the write is performed again after the release
+    # 5: the port side has taken the acknowledge, so reg_ack answers the arm and it is not
+    #    performed again after the release, which has cleared it
+    for value, addr, phase, after in ((500, DRAIN, 10138, 500), (1, set_base(0) + 3, 14576, 0)):
+        trigger = case.signal()
+        case.host.append(f"signal {trigger}")
+        case.host.append("delay 20")
+        case.write(addr, value)
+        case.resets.append(f"rwait {trigger}")
+        k = case.clk_reset(COND_REQ_RISE, phase, 3000)
+        case.host.append(f"epoch {k}")
+        case.read(addr, after)
+        case.read(STATUS, 0x40, 0x7F)
     return case
 
 
@@ -529,7 +586,7 @@ def slow_host():
     masks = {0: 0x00F37FFF, 1: 0x01FF001F, 2: 0x00FFFFFF}
     for s in range(8):
         masks.update({0x10 + 4 * s: 0x00FF071F, 0x11 + 4 * s: 0xFFFFFFFF, 0x12 + 4 * s: 0xFFFF,
-                      0x13 + 4 * s: 0x000FFFFF})
+                      0x13 + 4 * s: 0x000FFFFF, 0x30 + s: 0x000FFFFF})
     for offset, mask in sorted(masks.items()):
         value = rng.randrange(1 << 32)
         case.write(set_base(1) + offset, value)
@@ -541,27 +598,21 @@ def slow_host():
     first = case.occasion(0, shape, [css(0xFFFF, 2, 20, (0, 2, 1, 0, 0), cell_id=600)])
     case.standard(first)
 
-    # the demapper fills buffer 0 before the host has written the set and armed it
+    # the demapper starts on buffer 0 before the host has written the set and armed it, so its
+    # beats wait in the input buffer and the buffer stays empty until the arm
     late = case.occasion(0, coreset(16, slot=44, coreset_id=6),
                          [uss(0x7777, 3, 60, (1, 2, 2, 1, 0), cell_id=600)], passes={2})
     case.release(first)
     writes = case.config_writes(late)
-    for addr, value in writes:
-        if addr == set_base(0):
-            case.write(addr, value)
     go = case.signal()
     case.host.append(f"signal {go}")
     case.dm.append(f"dwait {go}")
     case.beats(late.beats)
-    filled = case.signal()
-    case.dm.append(f"dsignal {filled}")
-    case.host.append(f"wait {filled}")
     case.host.append("delay 200")
-    case.read(STATUS, 0x04, 0x15)
+    case.read(STATUS, 0x00, 0x15)
     for addr, value in writes:
-        if addr != set_base(0):
-            case.write(addr, value)
-    case.read(STATUS, 0x04, 0x15)
+        case.write(addr, value)
+    case.read(STATUS, 0x00, 0x15)
     # the host holds reg_req for 10 reg_clk cycles after each acknowledge from here to the
     # ignored writes, so an arm or an ignored write that the block repeated would be counted
     case.host.append("hold 10")
@@ -589,8 +640,9 @@ def slow_host():
     case.beats(armed.beats[-1:])
     case.pending[1] = armed
 
-    # buffer 0 refilled at once after its release while the host is still writing the new set
-    refill = case.occasion(0, coreset(16, slot=71, coreset_id=6),
+    # buffer 0 refilled at once after its release while the host is still writing the new set,
+    # whose N_CCE of 48 the waiting beats need (against the 16 of the set before)
+    refill = case.occasion(0, coreset(48, slot=71, coreset_id=6),
                            [uss(0x8888, 2, 90, (0, 1, 2, 1, 0), cell_id=602),
                             css(0xFFFF, 1, 25, (0, 0, 1, 0, 0), cell_id=602)])
     case.beats(refill.beats)
