@@ -184,7 +184,7 @@ Second review
 A second review read the plan and the requirements again after the RTL
 freeze and reported five cases, each worked by hand. Each was turned into a
 bench case and run on the design as it stood (S1 to S4 failed there, S5
-passed), and the design was fixed at the cause where it failed.
+read the right LLRs in 96 cycles), and the design was fixed at the cause.
 
 .. list-table::
    :header-rows: 1
@@ -248,4 +248,20 @@ passed), and the design was fixed at the cause where it failed.
        an access that ``reg_ack`` has not answered.
      - ``+test=resets``, two 3 ns ``clk`` resets during a write, one before
        and one after the port side has taken the acknowledge
-
+   * - S5, one bank four times in a window. In a 3-symbol CORESET with
+       N_CCE 48, bundles of 3, R = 6 and shift 0, the level-16 candidate at
+       CCE 0 starts with the REGs of CCEs 0, 3, 6 and 9, and the numbering by
+       CCE put all four in bank 0. The assembler already read such a window
+       again until every REG had come, so the LLRs were right and the case's
+       missing REGs did not occur, but the candidate took 96 read cycles
+       against 27.
+     - serious
+     - The REG numbering follows the interleaver: a REG's bank is
+       (u (c + (6 / L_B - 1) r) + e + l 6/D) mod 6 from its bundle's column c
+       and row r. Every CCE keeps six banks, this candidate takes 30 cycles,
+       and the worst level-16 count over all types falls from 108 to 36.
+       15 of 21 types stay above 27 and are listed.
+     - ``+test=reg_order`` with this CORESET at N_CCE 48 and 96, rows
+       bit-exact and read cycles against the model, the model's tests of the
+       numbering (six banks per CCE for every legal N_CCE), and the
+       read-cycle table of the specification

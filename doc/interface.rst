@@ -165,16 +165,21 @@ occasion in any order, and may pause at any time.
 REG numbering within a CCE
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For a CORESET of D symbols (1, 2 or 3), every CCE j has 6/D REGs in each
-symbol l (0 to D-1). Let k be the rank of a REG in frequency among the REGs of
-CCE j in its symbol (0 for the lowest resource block). The demapper numbers the
-REG
+The demapper numbers each REG by the REG bundle that holds it. Bundle x of
+the CORESET (x = j 6/L_B + t for bundle t of CCE j, with L_B = 6 without
+interleaving) has the interleaver column c = floor(x / R) and row r = x mod R
+of 3GPP TS 38.211, clause 7.3.2.2, and without interleaving c = x and r = 0.
+A bundle holds u = L_B / D REGs in each of the D symbols. The REG in symbol l
+(0 to D-1) at offset e (0 to u-1, in frequency) within its bundle is numbered
 
-    n = (j * 6/D + l * 6/D + k) mod 6
+    n = (u (c + (6 / L_B - 1) r) + e + l 6/D) mod 6
 
-This puts the six REGs of a CCE in six different banks, and the REGs of
-consecutive CCEs within one symbol in consecutive banks. For D = 1 the bank is
-simply k.
+Every CCE then has its six REGs in six different banks, for every legal
+interleaver and shift. Bundles that follow each other in frequency within one
+interleaver row take consecutive groups of banks, so a read window seldom
+needs one bank twice. Without interleaving the number is
+(j 6/D + l 6/D + k) mod 6, with k the rank of the REG in frequency among the
+REGs of CCE j in symbol l, and for D = 1 it is simply k.
 
 Beat handling
 ~~~~~~~~~~~~~

@@ -258,9 +258,13 @@ end). Bank n holds REG n of every CCE of both occasion buffers.
 The address is {occasion buffer, CCE}, which fills the 256 words. The bank
 number n is the one that the demapper puts in the beat, numbered as
 Seremban-BDS interface, section REG numbering within a CCE, prescribes. That
-numbering keeps the six REGs of a CCE in six banks and puts the REGs of
-consecutive CCEs of one symbol in consecutive banks, so a read window seldom
-needs a bank twice. Every write is a whole word, so the macro's write mask is
+numbering keeps the six REGs of a CCE in six banks and follows the
+interleaver's columns and rows, so that bundles adjacent in frequency within
+one interleaver row, and consecutive CCEs of a CORESET without interleaving,
+take consecutive banks. A numbering by CCE alone put the first REGs of CCEs 0,
+3, 6 and 9 of a 3-symbol CORESET with bundles of 3 and R = 6 in one bank, and
+its level-16 candidate took 96 read cycles; the numbering by column and row
+reads it in 30. Every write is a whole word, so the macro's write mask is
 not used.
 
 A demapper write always takes its bank's port. A read window that needs that
@@ -291,8 +295,9 @@ symbol. ``bds_reg_order`` lists the candidate's 6L REGs in that order, as CCE
 and bank, from the CORESET's duration and CCE-to-REG mapping. A window of 64
 LLRs that starts at any of the 18 offsets in a REG spans at most
 ceil((17 + 64) / 18) = 5 consecutive REGs of the list, and needs at most 81
-of their LLRs. When those REGs need one bank twice, the window takes two
-read cycles.
+of their LLRs. When those REGs need one bank more than once, the window is
+read again until every REG has come, so it takes as many read cycles as the
+most REGs that it needs from one bank.
 
 .. list-table:: Assembler stages
    :header-rows: 1
@@ -339,7 +344,14 @@ then banks 0, 1, 2, 3, 4, 5, 0, 1 and so on, and any five consecutive entries
 lie in five different banks. Every window is therefore one read cycle, and
 the candidate takes exactly 27. Other CORESET types can need a bank twice in
 some windows. Their counts are tabulated below from the reference model, and
-a level-16 count above 27 is a listed miss of the throughput figure.
+a level-16 count above 27 is a listed miss of the throughput figure (15 of the
+21 types, at most 36 cycles). No numbering of the form
+(A c + B r + G e + S l + K j) mod 6 reached 27 in every type, each type
+searched on its own with every coefficient from 0 to 5. The extra cycles fall
+where the list jumps from one interleaver row to the next or from one symbol
+to the next, and the bank offset there depends on the level, R and the
+shift. Level-16 candidates use disjoint CCEs, so a numbering looked up per
+CORESET could reach 27 in most cases, and such a lookup is not built.
 
 Demapper writes stretch these counts. A 64-LLR window needs four or five of
 the six banks, and each write can repeat at most one window read, so a

@@ -1,9 +1,19 @@
 from functools import lru_cache
 
 
-def reg_bank(coreset, cce, symbol, rank):
-    per_symbol = 6 // coreset.duration
-    return (cce * per_symbol + symbol * per_symbol + rank) % 6
+def reg_bank(coreset, bundle_index, symbol, offset):
+    """Bank of a REG from its bundle's interleaver column c and row r, its symbol and its offset
+    in the bundle within that symbol: (u (c + (b - 1) r) + offset + 6/D symbol) mod 6, with u
+    REGs of the bundle in each symbol and b bundles in a CCE. Without interleaving a bundle is a
+    whole CCE, c is the CCE and r is 0."""
+    bundle = coreset.bundle if coreset.interleaved else 6
+    per_symbol = bundle // coreset.duration
+    if coreset.interleaved:
+        column, row = divmod(bundle_index, coreset.ilv_size)
+    else:
+        column, row = bundle_index, 0
+    return (per_symbol * (column + (6 // bundle - 1) * row) + offset
+            + symbol * (6 // coreset.duration)) % 6
 
 
 def bundle_positions(coreset, bundle):
@@ -25,16 +35,16 @@ def cce_regs(coreset):
         raise ValueError(f"illegal coreset: {coreset}")
     bundle = coreset.bundle if coreset.interleaved else 6
     positions = bundle_positions(coreset, bundle)
-    per_symbol = 6 // duration
     table = []
     for cce in range(coreset.n_cce):
         regs = []
         for t in range(6 // bundle):
-            start = positions[cce * 6 // bundle + t] * bundle
-            regs += [(g % duration, g // duration) for g in range(start, start + bundle)]
-        regs.sort()
-        table.append(tuple((symbol, rb, reg_bank(coreset, cce, symbol, i % per_symbol))
-                           for i, (symbol, rb) in enumerate(regs)))
+            index = cce * 6 // bundle + t
+            start = positions[index] * bundle
+            regs += [(g % duration, g // duration,
+                      reg_bank(coreset, index, g % duration, (g - start) // duration))
+                     for g in range(start, start + bundle)]
+        table.append(tuple(sorted(regs)))
     return tuple(table)
 
 

@@ -32,7 +32,9 @@ def test_two_symbols_bundles_of_two():
     # 6 bundles of one resource block in both symbols, C = 3, f(x) = 3 (x mod 2) + x div 2 + shift
     regs = reg_list(Coreset(2, 0, 2, 0, True, 2, 2, 0), 2, 0)
     assert [(cce, rb) for cce, _, _, rb in regs[:6]] == [(0, 0), (0, 1), (1, 2), (0, 3), (1, 4), (1, 5)]
-    assert [bank for _, bank, _, _ in regs] == [0, 1, 3, 2, 4, 5, 3, 4, 0, 5, 1, 2]
+    # bundle x has column x div 2 and row x mod 2, u = 1 and b = 3, so its bank in symbol 0 is
+    # (x div 2 + 2 (x mod 2)) mod 6: x = 0, 2, 4, 1, 3, 5 in frequency order give 0, 1, 2, 2, 3, 4
+    assert [bank for _, bank, _, _ in regs] == [0, 1, 2, 2, 3, 4, 3, 4, 5, 5, 0, 1]
     regs = reg_list(Coreset(2, 0, 2, 0, True, 2, 2, 1), 2, 0)
     assert [(cce, rb) for cce, _, _, rb in regs[:6]] == [(1, 0), (0, 1), (0, 2), (1, 3), (0, 4), (1, 5)]
 
@@ -41,3 +43,25 @@ def test_three_symbols():
     regs = reg_list(Coreset(6, 0, 3, 0, False), 1, 1)
     assert [(symbol, rb, bank) for _, bank, symbol, rb in regs] == [
         (0, 2, 2), (0, 3, 3), (1, 2, 4), (1, 3, 5), (2, 2, 0), (2, 3, 1)]
+
+
+def test_interleaver_rows_spread_banks():
+    # 3 symbols, bundles of 3, R = 6, N_CCE 48: C = 16, so symbol 0 starts with bundles 0, 6, 12,
+    # 18, 24 and 30 (CCEs 0, 3, 6, 9, 12, 15), all in row 0 with columns 0 to 5; each takes bank
+    # c + 5 r = c, where the numbering by CCE put all of them in bank 0
+    regs = reg_list(Coreset(48, 0, 3, 0, True, 3, 6, 0), 16, 0)
+    assert [cce for cce, _, _, _ in regs[:6]] == [0, 3, 6, 9, 12, 15]
+    assert [bank for _, bank, _, _ in regs[:6]] == [0, 1, 2, 3, 4, 5]
+
+
+def test_every_cce_has_six_banks():
+    for duration in (1, 2, 3):
+        for bundle in ((2, 6) if duration == 1 else (duration, 6)):
+            for size in (2, 3, 6):
+                for n_cce in range(1, 129):
+                    if 6 * n_cce % (bundle * size):
+                        continue
+                    coreset = Coreset(n_cce, 0, duration, 0, True, bundle, size, 37 * n_cce % 275)
+                    for cce in range(n_cce):
+                        banks = sorted(bank for _, bank, _, _ in reg_list(coreset, 1, cce))
+                        assert banks == list(range(6)), (coreset, cce)

@@ -112,7 +112,15 @@ module bds_enumerator (
     endcase
   end
 
-  assign m_max = space_max_candidates[4*level_q+:4];
+  always_comb begin
+    case (level_q)
+      3'd0: m_max = space_max_candidates[3:0];
+      3'd1: m_max = space_max_candidates[7:4];
+      3'd2: m_max = space_max_candidates[11:8];
+      3'd3: m_max = space_max_candidates[15:12];
+      default: m_max = space_max_candidates[19:16];
+    endcase
+  end
 
   // the divisor of a USS is the largest count of the level over all carriers
   // (M_max), taken as the carrier's own count when written lower, and a CSS

@@ -62,16 +62,20 @@ module bds_reg_order (
     return reduced[2:0];
   endfunction
 
-  function automatic logic [1:0] modulo_three(input logic [6:0] value);
-    logic [3:0] total;
-    total = 4'(value[0]) + 4'(value[2]) + 4'(value[4]) + 4'(value[6]) + 4'({value[1], 1'b0}) + 4'({value[3], 1'b0}) + 4'({value[5], 1'b0});
-    if (total >= 4'd6) begin
-      total = total - 4'd6;
+  // 4 = 1 mod 3, so the bit pairs of the value add up to its residue
+  function automatic logic [2:0] modulo_six_wide(input logic [9:0] value);
+    logic [4:0] total;
+    total = 5'(value[1:0]) + 5'(value[3:2]) + 5'(value[5:4]) + 5'(value[7:6]) + 5'(value[9:8]);
+    if (total >= 5'd9) begin
+      total = total - 5'd9;
     end
-    if (total >= 4'd3) begin
-      total = total - 4'd3;
+    if (total >= 5'd6) begin
+      total = total - 5'd6;
     end
-    return total[1:0];
+    if (total >= 5'd3) begin
+      total = total - 5'd3;
+    end
+    return (total[0] == value[0]) ? 3'(total) : 3'(total) + 3'd3;
   endfunction
 
   // coreset shape
@@ -133,14 +137,12 @@ module bds_reg_order (
   logic       e1_valid_q;
   logic [5:0] e1_offset_q;
   logic [1:0] e1_symbol_q;
-  logic       e1_start_q;
+  logic [2:0] e1_phase_q;
   logic       e2_valid_q;
   logic [3:0] e2_cce_q;
   logic [2:0] e2_phase_q;
   logic [1:0] e2_symbol_q;
-  logic       e2_start_q;
   logic [6:0] wp_q;
-  logic [1:0] rank_q [16];
   logic [6:0] list_q [8][8];
 
   assign build_ready = (state_q == IDLE) && !e1_valid_q && !e2_valid_q;
@@ -300,15 +302,22 @@ module bds_reg_order (
     end
   end
 
-  // emitted bundle: cce and its bank phase
+  // emitted bundle: its cce, and its bank phase u (c + (b - 1) r) mod 6 from its
+  // interleaver column c and row r, u REGs a symbol and b bundles a cce
   logic [5:0] offset;
   logic [3:0] cce_offset;
-
-  assign offset = 6'(multiply_radix(col_q, radix_q) + 10'(res_q) - {1'b0, first_block_q});
-
-  logic [6:0] cce;
-  logic [11:0] third;
+  logic [4:0] turn;
+  logic [2:0] turn_six;
   logic [2:0] phase;
+
+  always_comb begin
+    offset = 6'(multiply_radix(col_q, radix_q) + 10'(res_q) - {1'b0, first_block_q});
+    turn = 5'(modulo_six_wide(col_q)) + 5'(res_q) * 5'(per_cce_q - 2'd1);
+    turn_six = modulo_six(turn);
+    phase = modulo_six(5'(turn_six) * 5'(width_q));
+  end
+
+  logic [11:0] third;
 
   always_comb begin
     third = 12'(e1_offset_q) * 12'd43;
@@ -317,25 +326,18 @@ module bds_reg_order (
       2'd3: cce_offset = third[10:7];
       default: cce_offset = e1_offset_q[3:0];
     endcase
-    cce = first_q + 7'(cce_offset);
-    case (symbols_q)
-      2'd2: phase = cce[0] ? 3'd3 : 3'd0;
-      2'd3: phase = {modulo_three(cce), 1'b0};
-      default: phase = 3'd0;
-    endcase
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
       e1_offset_q <= offset;
       e1_symbol_q <= symbol_q;
-      e1_start_q <= (count_q == 6'd0);
+      e1_phase_q <= phase;
     end
     if (e1_valid_q) begin
       e2_cce_q <= cce_offset;
-      e2_phase_q <= phase;
+      e2_phase_q <= e1_phase_q;
       e2_symbol_q <= e1_symbol_q;
-      e2_start_q <= e1_start_q;
     end
   end
 
@@ -348,7 +350,6 @@ module bds_reg_order (
   end
 
   // list write, one bundle in one symbol
-  logic [1:0] rank;
   logic [2:0] symbol_phase;
   logic [2:0] first_bank;
   logic [7:0] write_enable;
@@ -356,13 +357,12 @@ module bds_reg_order (
   logic [6:0] write_word [8];
 
   always_comb begin
-    rank = e2_start_q ? 2'd0 : rank_q[e2_cce_q];
     case (symbols_q)
       2'd2: symbol_phase = (e2_symbol_q != 2'd0) ? 3'd3 : 3'd0;
       2'd3: symbol_phase = {e2_symbol_q, 1'b0};
       default: symbol_phase = 3'd0;
     endcase
-    first_bank = modulo_six(5'(e2_phase_q) + 5'(symbol_phase) + 5'(rank) * 5'(width_q));
+    first_bank = modulo_six(5'(e2_phase_q) + 5'(symbol_phase));
     for (int b = 0; b < 8; b++) begin
       logic [2:0] position;
       logic [5:0] entry;
@@ -386,15 +386,6 @@ module bds_reg_order (
     for (int b = 0; b < 8; b++) begin
       if (write_enable[b]) begin
         list_q[b][write_row[b]] <= write_word[b];
-      end
-    end
-    if (e2_valid_q) begin
-      for (int j = 0; j < 16; j++) begin
-        if (4'(j) == e2_cce_q) begin
-          rank_q[j] <= rank + 2'd1;
-        end else if (e2_start_q) begin
-          rank_q[j] <= 2'd0;
-        end
       end
     end
   end
