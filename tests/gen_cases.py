@@ -587,12 +587,19 @@ def slow_host():
     for s in range(8):
         masks.update({0x10 + 4 * s: 0x00FF071F, 0x11 + 4 * s: 0xFFFFFFFF, 0x12 + 4 * s: 0xFFFF,
                       0x13 + 4 * s: 0x000FFFFF, 0x30 + s: 0x000FFFFF})
-    for offset, mask in sorted(masks.items()):
-        value = rng.randrange(1 << 32)
-        case.write(set_base(1) + offset, value)
-        case.read(set_base(1) + offset, value & mask)
+    stored = {}
+    for buffer in (1, 0):
+        for offset, mask in sorted(masks.items()):
+            value = rng.randrange(1 << 32)
+            stored[buffer, offset] = value & mask
+            case.write(set_base(buffer) + offset, value)
+            case.read(set_base(buffer) + offset, value & mask)
+    # every word once more after the writes of both sets, so that a word that another
+    # address's write also loads shows
+    for (buffer, offset), value in sorted(stored.items()):
+        case.read(set_base(buffer) + offset, value)
     case.read(set_base(1) + 3, 0)
-    case.shadow[1] = {offset: -1 for offset in masks}
+    case.shadow = [{offset: -1 for offset in masks} for _ in range(2)]
 
     # a plain occasion first, so that set 0 holds other settings
     first = case.occasion(0, shape, [css(0xFFFF, 2, 20, (0, 2, 1, 0, 0), cell_id=600)])
