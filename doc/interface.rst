@@ -593,5 +593,11 @@ Ordering and collisions
      - stale
    * - beat for a buffer that is filled or active
      - waits in the input buffer until release
+   * - beat for a buffer whose set is not armed
+     - waits in the input buffer until the ``ARM`` write
+   * - blind-decode or CCE trip while the previous candidate is on the row bus
+     - the previous candidate is sent in full and awaits its result
+   * - ``clk`` reset during a register access
+     - performed at most once after the release, as in `Reset of one domain`_
    * - host write of a counter while it counts
      - the write wins; the event of that cycle is lost

@@ -72,3 +72,23 @@ runs compare their main figures with it.
      - 0
      - 12,266
      - 71,458
+   * - `r06 <r06_second_review.rst>`_ (stopped build)
+     - 3dbd3bf
+     - global route, stopped at the route gate
+     - +86.1 (global route)
+     - 0
+     - +6.6 (global route)
+     - 178
+     - not routed
+     - 12,287 (after the tree)
+     - 69,894 (after the tree)
+   * - `r06 <r06_second_review.rst>`_
+     - 6f54f7d
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +64.7 (+72.0 sign-off)
+     - 0
+     - +10.2 (+10.3 sign-off)
+     - 11
+     - 0
+     - 12,764
+     - 75,042
