@@ -345,13 +345,11 @@ lie in five different banks. Every window is therefore one read cycle, and
 the candidate takes exactly 27. Other CORESET types can need a bank twice in
 some windows. Their counts are tabulated below from the reference model, and
 a level-16 count above 27 is a listed miss of the throughput figure (15 of the
-21 types, at most 36 cycles). No numbering of the form
-(A c + B r + G e + S l + K j) mod 6 reached 27 in every type, each type
-searched on its own with every coefficient from 0 to 5. The extra cycles fall
-where the list jumps from one interleaver row to the next or from one symbol
-to the next, and the bank offset there depends on the level, R and the
-shift. Level-16 candidates use disjoint CCEs, so a numbering looked up per
-CORESET could reach 27 in most cases, and such a lookup is not built.
+21 types, at most 36 cycles). The remaining extra cycles fall where the list
+jumps from one interleaver row to the next or from one symbol to the next,
+and the bank offset at such a jump depends on the level, R and the shift. A
+numbering looked up per CORESET could take these into account, and is not
+built.
 
 Demapper writes stretch these counts. A 64-LLR window needs four or five of
 the six banks, and each write can repeat at most one window read, so a
