@@ -92,3 +92,13 @@ runs compare their main figures with it.
      - 0
      - 12,764
      - 75,042
+   * - `r07 <r07_make_signoff.rst>`_
+     - 9c92fbf
+     - ``make signoff`` from an empty build, SIGNOFF PASS
+     - +64.7 (+72.0 sign-off)
+     - 0
+     - +10.2 (+10.3 sign-off)
+     - 11
+     - 0
+     - 12,764
+     - 75,042
