@@ -419,10 +419,10 @@ RTL freeze and outline
 
 The RTL is frozen at commit f1ee925. From then on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit. The cases S1
-to S4 of the second review (Seremban-BDS design review table, section Second
+to S5 of the second review (Seremban-BDS design review table, section Second
 review) changed ``bds_dispatch``, ``bds_dm_input``, ``bds_enumerator``,
-``bds_regs`` and ``bds_reg_port`` after the freeze, and the outline stayed as
-frozen.
+``bds_regs``, ``bds_reg_port`` and ``bds_reg_order`` after the freeze, and the
+outline stayed as frozen.
 
 The outline was fixed at freeze from the placed design of run r03 after the
 scan swap, whose cells, taps and SRAMs take 20,032 um2. At 56% that asks for
