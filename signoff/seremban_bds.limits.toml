@@ -78,11 +78,18 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# throughput and abort latency, from the testbench's FIGURE lines
+# throughput and abort latency, from the testbench's FIGURE lines;
+# both are the worst over every run that prints them
 [[goal]]
-figure = "bench_al16_read_cycles"
+figure = "bench_max_al16_read_cycles"
 max = 27
 
 [[goal]]
 figure = "bench_max_abort_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 245.376 x 153.360 um, 1.6:1, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 37630
+max = 37631
