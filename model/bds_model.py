@@ -2,7 +2,8 @@ from dataclasses import dataclass
 
 from gold import cinit, gold
 from hashing import LEVELS, enumerate_candidates, hash_offset
-from rate import PUNCTURING, REPETITION, SHORTENING, rate_recover, read_cycles, read_windows, select_n
+from rate import (PUNCTURING, REPETITION, SHORTENING, rate_recover, read_cycles, read_windows, select_n,
+                  window_costs)
 from reg_order import coreset_order, reg_bank, reg_list
 from scheduler import build_table, charge
 

@@ -1,7 +1,7 @@
 import pytest
 
 from bds_model import (PUNCTURING, REPETITION, SHORTENING, Coreset, rate_recover, read_cycles,
-                       read_windows, reg_list, select_n)
+                       read_windows, reg_list, select_n, window_costs)
 
 MODES_K64 = [(128, SHORTENING), (256, PUNCTURING), (512, PUNCTURING), (512, REPETITION), (512, REPETITION)]
 MODES_K81 = MODES_K64
@@ -45,10 +45,21 @@ def test_windows():
 
 def test_window_needs_bank_twice():
     banks = [0, 1, 2, 0, 1, 2]
-    assert read_cycles(banks, [(0, 63)]) == 2
-    assert read_cycles(banks, [(0, 35), (54, 107)]) == 2
-    assert read_cycles(banks, [(17, 63)]) == 2
-    assert read_cycles([0, 1, 2, 3, 0], [(0, 63)]) == 1
+    assert window_costs(banks, [(0, 63)]) == [2]
+    assert window_costs(banks, [(0, 35), (54, 107)]) == [1, 1]
+    assert window_costs(banks, [(17, 63)]) == [2]
+    assert window_costs([0, 1, 2, 3, 0], [(0, 63)]) == [1]
+
+
+def test_read_cycles_count_from_first_window():
+    # a conflict in the first window is read before it leaves; one in a later window costs a cycle
+    banks = [0, 1, 2, 0, 4, 5, 3, 1, 2]
+    assert window_costs(banks, [(0, 63), (64, 127)]) == [2, 1]
+    assert read_cycles(banks, [(0, 63), (64, 127)]) == 2
+    banks = [0, 1, 2, 3, 4, 5, 0, 4, 1]
+    assert window_costs(banks, [(0, 63), (64, 127)]) == [1, 2]
+    assert read_cycles(banks, [(0, 63), (64, 127)]) == 3
+    assert read_cycles(banks, []) == 0
 
 
 @pytest.mark.parametrize("interleaved, size", [(False, 2), (True, 2), (True, 3), (True, 6)])

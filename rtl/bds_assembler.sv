@@ -512,43 +512,62 @@ module bds_assembler (
     end
   end
 
-  // read cycles of each candidate
+  // read cycles of each candidate, from its first window's last read to its last window's
   logic       reads_done_q;
   logic [7:0] reads_count_q;
   logic       reads_loaded_q;
   logic [2:0] reads_level_q;
   logic [7:0] count_q;
+  logic       counting_q;
   logic       loaded_q;
   logic       issue_read;
+  logic       window_leave;
+  logic       final_leave;
+  logic       row_wait;
   logic [7:0] count_next;
   logic       loaded_next;
 
   always_comb begin
     issue_read = issue_valid_q && (rd_en != 6'd0);
-    count_next = (issue_read && count_q != 8'd255) ? count_q + 8'd1 : count_q;
-    loaded_next = loaded_q || (issue_read && ((rd_en & ~rd_grant) != 6'd0));
+    window_leave = issue_valid_q && (remaining == 5'd0) && current_read_q;
+    final_leave = window_leave && current_last_read_q;
+    if (!counting_q) begin
+      count_next = 8'd1;
+    end else if (count_q != 8'd255) begin
+      count_next = count_q + 8'd1;
+    end else begin
+      count_next = count_q;
+    end
+    // a denied read, or a first pass held by a row still on the bus, marks the count as disturbed
+    row_wait = counting_q && sequence_active_q && sequence_first_pass_q && busy_q[sequence_row_q];
+    loaded_next = loaded_q || (issue_read && ((rd_en & ~rd_grant) != 6'd0)) || row_wait;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       reads_done_q <= 1'b0;
+      counting_q <= 1'b0;
       count_q <= 8'd0;
       loaded_q <= 1'b0;
     end else begin
-      reads_done_q <= 1'b0;
-      if (issue_valid_q && remaining == 5'd0 && current_last_read_q) begin
-        reads_done_q <= 1'b1;
-        count_q <= 8'd0;
+      reads_done_q <= final_leave;
+      if (final_leave) begin
+        counting_q <= 1'b0;
         loaded_q <= 1'b0;
       end else begin
-        count_q <= count_next;
+        if (window_leave) begin
+          counting_q <= 1'b1;
+        end
         loaded_q <= loaded_next;
+      end
+      if (window_leave || counting_q) begin
+        count_q <= count_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_valid_q && remaining == 5'd0 && current_last_read_q) begin
+    if (final_leave) begin
       reads_count_q <= count_next;
       reads_loaded_q <= loaded_next;
       reads_level_q <= current_level_q;
