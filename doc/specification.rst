@@ -395,24 +395,23 @@ No stage may be added to this path.
 Floorplan
 =========
 
-The die is a rectangle 1.6 times as wide as it is high, and the core is sized
-for a starting utilization of 56% (cells, taps and macros) with every flop
-counted as ``SDFHx1_ASAP7_75t_L``, whose LEF and Liberty area is
-1.35 x 0.27 = 0.3645 um2. With F flops, G other cells of mean area a, and the
-six SRAMs, the core is::
+The die is a rectangle 1.6 times as wide as it is high, with the core 2.16 um
+inside each of its edges. The core is sized for a starting utilization of 56%
+(cells, taps and macros) with every flop counted as ``SDFHx1_ASAP7_75t_L``,
+whose LEF and Liberty area is 1.35 x 0.27 = 0.3645 um2. With F flops, G other
+cells of mean area a, T um2 of well taps and the six SRAMs, the die height h
+solves::
 
-    A_core = (0.3645 F + a G + 6 x 16.72 x 84) / 0.56
-    W = sqrt(1.6 A_core)
-    H = W / 1.6
+    A_core = (0.3645 F + a G + T + 6 x 16.72 x 84) / 0.56
+    (1.6 h - 2 x 2.16) (h - 2 x 2.16) = A_core
 
-At the planned F = 13,400, G = 35,000 and a = 0.09 um2 this gives
-(4,884 + 3,150 + 8,427) / 0.56 = 29,395 um2, so W = 216.9 um and H = 135.5
-um. Snapped to the placement grid, the core is 4,016 sites of 0.054 um by 502
-rows of 0.27 um, that is 216.864 x 135.540 um (29,394 um2, 56.0%). The core
-sits 1.728 um inside the die's west and east edges and 1.08 um inside its
-south and north edges, so the die is 220.320 x 137.700 um and keeps the 1.6:1
-ratio exactly. The outline is fixed at RTL freeze with the same formula from
-the trial run's placed cell count.
+The core height h - 4.32 is then rounded to a whole multiple of 2.16 um
+(8 rows), so that the core's top edge, where the SRAMs stand, falls on the M4
+track grid of their pins, and the die is 1.6 times as wide as the rounded
+height. At the planned F = 13,400, G = 35,000 and a = 0.09 um2, with the taps
+left out, this gives (4,884 + 3,150 + 8,427) / 0.56 = 29,395 um2 and a core of
+216.864 x 133.920 um. The outline is fixed at RTL freeze with the same formula
+from a trial run's placed area.
 
 RTL freeze and outline
 ----------------------
@@ -444,11 +443,18 @@ the SRAMs stand, falls on the M4 track grid of their pins) and the die at
      - 55.8%
 
 The trial run's netlist is larger than the plan assumed (16,952 flops and
-58,977 cells after synthesis), so the figures below, derived for the planned
-core, are scaled by the layout scripts, which compute the lane pitch, the
-pin pitch and the channel positions from the frozen core by query.
+58,977 cells after synthesis). The layout scripts compute the SRAM positions,
+the channels, the lane pitch and the pin positions from the frozen core and
+the SRAM's LEF by query, and the figures below are theirs. They were read back
+from the routed database of the current scripts, which is the layout of runs
+r06 and r07.
 
-Coordinates below are in um from the core's lower-left corner.
+Coordinates below are in um from the core's lower-left corner, which lies at
+(2.160, 2.160) in the die. The scripts fix the SRAM band, the channels, the
+lane columns and the row-bus tail. The control region and the window band are
+the space that is left, and no region, group or blockage holds a unit in
+them. Their contents in the table are where global placement put each unit's
+registers in runs r06 and r07.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -459,76 +465,136 @@ Coordinates below are in um from the core's lower-left corner.
      - y
      - Contents
    * - SRAM pair 0
-     - 0 to 48.44
-     - 51.54 to 135.54
-     - bank 0 (mirrored), channel 16.72 to 31.72, bank 1
+     - 0 to 49.856
+     - 65.04 to 149.04
+     - bank 0 (mirrored), channel 16.720 to 33.136, bank 1
    * - SRAM pair 1
-     - 48.44 to 96.88
-     - 51.54 to 135.54
-     - bank 2 (mirrored), channel 65.16 to 80.16, bank 3
+     - 49.856 to 99.712
+     - 65.04 to 149.04
+     - bank 2 (mirrored), channel 66.576 to 82.992, bank 3
    * - SRAM pair 2
-     - 96.88 to 145.32
-     - 51.54 to 135.54
-     - bank 4 (mirrored), channel 113.60 to 128.60, bank 5
+     - 99.712 to 149.568
+     - 65.04 to 149.04
+     - bank 4 (mirrored), channel 116.432 to 132.848, bank 5
    * - control
-     - 145.32 to 216.864
-     - 51.54 to 135.54
-     - registers, quality table, enumerator, selector, dispatch
+     - 149.568 to 241.056
+     - 65.04 to 149.04
+     - the whole quality table, a third of the selector, most of the
+       register port
    * - window band
-     - 0 to 216.864
-     - 27.00 to 51.54
-     - demapper input buffer at the west end, REG order, Gold generator,
-       assembler control, bank data crossing
+     - 0 to 241.056
+     - 27.54 to 65.04
+     - most of the register file, selector, enumerator and dispatch, the
+       REG order and the demapper input, part of the assembler control, the
+       bank registers that are not in the channels
    * - lane columns
-     - 0 to 207.36
-     - 0 to 27.00
-     - lane i from 3.24 i to 3.24 (i + 1)
-   * - row bus control
-     - 207.36 to 216.864
-     - 0 to 27.00
-     - tag, valid and ready registers
+     - 0 to 231.552
+     - 0 to 27.54
+     - lane i from 3.618 i to 3.618 (i + 1), Gold generator between the
+       register stacks
+   * - row-bus tail
+     - 231.552 to 241.056
+     - 0 to 27.54
+     - tag, valid and ready pins and their port buffers
 
 The SRAMs stand in native orientation and height along the north edge, flush
 with the core's top, in three facing pairs from the west. The west bank of
 each pair is mirrored about its vertical axis so that the pin edges of both
 face the channel between them, and the pairs stand back to back with no gap.
-The band is 6 x 16.72 + 3 x 15 = 145.32 um wide. A channel holds the bank
-registers of its two banks, their address and write drivers and the hold
-buffers on their inputs. About 470 wires leave it southward (2 x 108 read
-bits, 2 x 116 write bits and the addresses and enables). M3, M5 and M7 offer
-about 64 vertical tracks a micron, and with half of them usable the wires need
-14.7 um, so the channels are 15 um wide. This also keeps the rows in a channel
-long enough for well taps. A soft blockage over each channel keeps other logic
-out.
+A channel is meant for the bank registers of its two banks, their address and
+write drivers and the hold buffers on their inputs. About 470 wires leave it
+southward (2 x 108 read bits, 2 x 116 write bits and the addresses and
+enables). M3, M5 and M7 offer about 64 vertical tracks a micron, and with half
+of them usable the wires need 14.7 um, so a channel is at least 15 um wide.
+Its rows keep 1.08 um from the SRAMs on either side and must still be 14 um
+long to get a well tap, which asks for 16.16 um. The width is rounded up to
+the 0.432 um grid that the sites and the M5 tracks share::
 
-The lane pitch follows from the core width less the 20 tag, valid and ready
-pins at the end of the row::
+    c = ceil(max(15, 14 + 2 x 1.08) / 0.432) x 0.432 = 38 x 0.432 = 16.416 um
 
-    p = floor((216.864 - 20 x 0.384) / 64 / 0.054) x 0.054 = 60 sites = 3.24 um
+The band is then 6 x 16.72 + 3 x 16.416 = 149.568 um wide, and a pair repeats
+every 49.856 um. With the keep-outs snapped to sites, the rows in a channel
+are 14.202 um long. No blockage is set over the channels. In runs r06 and r07
+global placement put 658 um2 of cells into them, about a fifth of their rows:
+361 of the 654 bank registers, the SRAM wrappers' own cells, 564 hold buffers,
+and logic of the register file and the assembler.
 
-Lane i occupies x = 3.24 i to 3.24 (i + 1). Its eight ``rb_data`` pins are on
-M5 at a pitch of 0.384 um (8 tracks), the pin of bit b at
-x = 3.24 i + 0.276 + 0.384 b snapped to the nearest M5 track, which keeps
-every pin at least 0.25 um inside its lane's span. The lane columns are 27 um
-high (100 rows). A lane holds about 100 flops and 150 other cells, about
-50 um2, which fill 57% of its 3.24 x 27 um column. ``rb_tag``, ``rb_valid``
-and ``rb_ready`` follow lane 63 at the same pitch from x = 207.36 um.
+The lane pitch follows from the core width W = 241.056 um. The 20 tag, valid
+and ready pins follow lane 63 at the row-bus pin pitch p / 8, so they take
+2.5 lane widths, and the pitch is rounded down to whole sites so that every
+lane column starts on a site::
 
-A placement script finds the lane registers (read, align, accumulate, output
-and skid) by query, places them in bit-ordered stacks in their columns and
+    p = floor(W / (64 + 20 / 8) / 0.054) x 0.054
+      = floor(67.13) x 0.054 = 67 sites = 3.618 um
+
+Lane i occupies x = 3.618 i to 3.618 (i + 1) from x0 = 0, the core's west
+edge, and the 64 lanes end at 231.552 um. The 532 south pins (``rb_data`` in
+bit order, then ``rb_tag``, ``rb_valid`` and ``rb_ready``) are on M5 in slots
+of p / 8 = 0.45225 um, each at the slot's centre snapped to the nearest M5
+track (0.048 um). Bit b of lane i is thus at x = 3.618 i + 0.45225 (b + 0.5),
+neighbouring pins stand 0.432 or 0.480 um apart (9 or 10 tracks), and every
+pin's edge keeps at least 0.19 um from its lane's edge (0.192 um in the
+database). The tail pins stand from 231.756 to 240.348 um.
+
+The lane placement stacks a lane's registers one flop to a row, centred in the
+column and stepped aside from taps, because a row of 3.618 um holds
+int(0.56 x 3.618 / 1.35) = 1 ``SDFHx1_ASAP7_75t_L`` at the target
+utilization. The lanes hold 94, 100 or 102 registers, so the stacks are 25.38
+to 27.54 um high, and the lane band ends at 27.54 um. A stack takes 1.35 um of
+its column's width, and the lane's other cells are placed around it.
+
+A placement script finds the lane registers (read, align, accumulate,
+header, output and skid) by query, places them in bit-ordered stacks in their columns and
 fixes them before global placement, after the manner of Design Methodology
 for Semi Custom Processor Cores, section Pre-placement of latches and clock
 splitters, and Structured APR: A Hybrid Approach for Efficient Custom Design,
-section Implementation using RP Directives. The bank registers are placed the
-same way beside each SRAM's read data pins. The rest of the logic is placed
-around them. The lane check on the routed database shows every lane register
-inside its lane's column and every ``rb_data`` pin within its lane's span.
+section Implementation using RP Directives. The bank registers are not
+placed by script, and global placement places them with the rest of the
+logic around the fixed stacks. The lane check on the routed database shows
+every lane register inside its lane's column and every ``rb_data`` pin within
+its lane's span.
 
-The 130 demapper pins are on M4 on the west edge between the lane columns and
-bank 0 (y = 27 to 51.54), at 0.144 um (3 tracks). The results, register port,
-scan, clock and reset pins are on M4 on the east edge beside the control
-region, at 0.288 um (6 tracks). Signals route on M2 to M7, and M8 and M9
-carry only the supply.
+The west and east pins are on M4 and spread evenly over their span, each at
+its slot's centre snapped to the nearest M4 track (0.048 um). The 130
+demapper pins fill the west edge from 1 um below the SRAM band (y = 64.04) to
+the core's bottom edge, and the 134 other pins fill the east edge from the
+core's top edge down, in the order of the table.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Pins
+     - Edge
+     - Pin centres
+     - Slot (spacing on tracks)
+   * - ``rb_data``, then ``rb_tag``, ``rb_valid``, ``rb_ready`` (532)
+     - south, M5
+     - x = 0.204 to 240.348
+     - 0.45225 (0.432 or 0.480)
+   * - ``dm_valid``, ``dm_ready``, ``dm_data[0]`` to ``[127]`` (130)
+     - west, M4
+     - y = 63.804 down to 0.252
+     - 64.04 / 130 = 0.4926 (0.480 or 0.528)
+   * - ``res0_*``, ``res1_*`` (18)
+     - east, M4
+     - y = 148.476 down to 129.564
+     - 149.04 / 134 = 1.1122 (1.104 or 1.152)
+   * - register port, ``reg_req`` to ``reg_rdata`` (77)
+     - east, M4
+     - y = 128.460 down to 43.932
+     - as above
+   * - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - east, M4
+     - y = 42.828 down to 39.468
+     - as above
+   * - ``scan_en``, ``scan_in``, ``scan_out`` (35)
+     - east, M4
+     - y = 38.364 down to 0.540
+     - as above
+
+Signals route on M2 to M7 (the clocks on M5 to M7), and M8 and M9 carry only
+the supply.
 
 Power grid
 ==========
