@@ -1,10 +1,14 @@
 from dataclasses import replace
 
 from bds_model import LEVELS, Coreset, read_cycles, read_windows, reg_list, select_n
+from read_ahead import cycling_writes, read_ahead, window_reader
 
 N_CCE = 96
 TARGET = 27
 PAYLOAD_RANGE = (36, 164)
+LOADED_SHIFT_STEP = 7
+LOOKAHEADS = (6, 8, 12, 16, 20)
+LATENCIES = (0, 3)
 
 
 def mappings(duration):
@@ -15,9 +19,28 @@ def mappings(duration):
                 yield True, bundle, size
 
 
-def candidate_cycles(coreset, level, first_cce, windows):
-    banks = [bank for _, bank, _, _ in reg_list(coreset, level, first_cce)]
-    return max(read_cycles(banks, window) for window in windows)
+def all_mappings():
+    for duration in (1, 2, 3):
+        for interleaved, bundle, size in mappings(duration):
+            yield Coreset(N_CCE, 0, duration, 0, interleaved, bundle, size, 0)
+
+
+def mapping_name(coreset):
+    if coreset.interleaved:
+        return f"interleaved, L_B {coreset.bundle}, R {coreset.ilv_size}"
+    return "non-interleaved"
+
+
+def shifts(coreset):
+    return range(min(275, 6 * N_CCE // coreset.bundle)) if coreset.interleaved else [0]
+
+
+def level16_lists(coreset):
+    """Banks of every level-16 candidate: each shift index and first CCE, with its shift."""
+    for shift in shifts(coreset):
+        shifted = replace(coreset, shift=shift)
+        for first in range(0, N_CCE - 15, 16):
+            yield shift, first, [bank for _, bank, _, _ in reg_list(shifted, 16, first)]
 
 
 def mapping_cycles(coreset):
@@ -26,13 +49,42 @@ def mapping_cycles(coreset):
         e_len = 108 * level
         windows[level] = [read_windows(e_len, *select_n(k, e_len)) for k in PAYLOAD_RANGE]
     worst = dict.fromkeys(LEVELS, 0)
-    shifts = range(min(275, 6 * N_CCE // coreset.bundle)) if coreset.interleaved else [0]
-    for shift in shifts:
+    for shift in shifts(coreset):
         shifted = replace(coreset, shift=shift)
         for level in LEVELS:
             for first in range(0, N_CCE - level + 1, level):
-                worst[level] = max(worst[level], candidate_cycles(shifted, level, first, windows[level]))
-    return worst, candidate_cycles(coreset, 16, 0, windows[16])
+                banks = [bank for _, bank, _, _ in reg_list(shifted, level, first)]
+                worst[level] = max(worst[level], max(read_cycles(banks, w) for w in windows[level]))
+    return worst
+
+
+def worst_level16(coreset):
+    """Worst level-16 count of the RTL's reader and its first CCE and shift, lowest on ties."""
+    windows = read_windows(1728, 512, 0)
+    best = (-1, 0, 0)
+    for shift, first, banks in level16_lists(coreset):
+        cycles = read_cycles(banks, windows)
+        if cycles > best[0]:
+            best = (cycles, first, shift)
+    return best
+
+
+def loaded_cycles(coreset, reader):
+    """Worst level-16 count with a demapper write every cycle, cycling through the six banks at
+    each of the six phases, on every seventh shift index."""
+    windows = read_windows(1728, 512, 0)
+    worst = 0
+    for shift, _, banks in level16_lists(coreset):
+        if shift % LOADED_SHIFT_STEP == 0:
+            worst = max(worst, max(reader(banks, windows, cycling_writes(phase)) for phase in range(6)))
+    return worst
+
+
+def read_ahead_worst(coreset, lookahead, latency):
+    windows = read_windows(1728, 512, 0)
+    idle = max(read_ahead(banks, windows, lookahead, latency) for _, _, banks in level16_lists(coreset))
+    loaded = loaded_cycles(coreset, lambda b, w, writes: read_ahead(b, w, lookahead, latency, writes))
+    return idle, loaded
 
 
 def table_row(cells):
@@ -48,30 +100,58 @@ def main():
     print(f"""The row assembler reads the received LLRs e of a candidate 64 consecutive
 positions at a time, in the order of 3GPP TS 38.211, clause 7.3.2.5. A window
 that starts below 0 or ends beyond E - 1 is partial, and a row that puncturing
-or shortening fills entirely needs no read. A window spans at most five REGs of
-the candidate and takes as many read cycles as the largest number of these REGs
-that share one bank. The read cycles of a candidate are the sum over its
-windows, counted with no demapper write.
+or shortening fills entirely needs no read. The read cycles of a candidate run
+from the cycle in which its first window leaves the read stage to the cycle in
+which its last one does, both counted, so the fewest possible are {TARGET}, 14, 7, 4
+and 2 at levels 16, 8, 4, 2 and 1.
 
-The table is computed for a CORESET of {N_CCE} CCEs, which allows every mapping
-listed. Each figure is the worst case over every first CCE of the level and
+The RTL reads one window at a time. A window spans at most five REGs of the
+candidate and needs as many read cycles as the largest number of these REGs
+that share one bank. Extra reads of the first window come before it leaves and
+are not counted. The first table gives the worst count for a CORESET of {N_CCE}
+CCEs, which allows every mapping listed, over every first CCE of the level and
 every shift index, and at levels 1 and 2 over both puncturing and shortening.
-The column at CCE 0 gives the level-16 candidate at first CCE 0 with shift
-index 0. The fewest read cycles possible are {TARGET}, 14, 7, 4 and 2 at levels 16,
-8, 4, 2 and 1, and a level-16 candidate that needs more than {TARGET} is marked
-as a miss.""")
+The worst level-16 candidate's first CCE and shift index are given too. The
+loaded column has a demapper write in every cycle, cycling through the six
+banks at each of the six phases, on every {LOADED_SHIFT_STEP}th shift index. A level-16
+count above {TARGET} is marked as a miss.""")
     print()
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    print(table_row(["D", "Mapping", "L = 16", "L = 16 at CCE 0", "Miss", "L = 8", "L = 4", "L = 2", "L = 1"]))
-    for duration in (1, 2, 3):
-        for interleaved, bundle, size in mappings(duration):
-            coreset = Coreset(N_CCE, 0, duration, 0, interleaved, bundle, size, 0)
-            worst, typical = mapping_cycles(coreset)
-            name = f"interleaved, L_B {bundle}, R {size}" if interleaved else "non-interleaved"
-            miss = "miss" if worst[16] > TARGET else ""
-            print(table_row([duration, name, worst[16], typical, miss] + [worst[level] for level in (8, 4, 2, 1)]))
+    print(table_row(["D", "Mapping", "L = 16", "Worst at CCE, shift", "L = 16 loaded", "Miss",
+                     "L = 8", "L = 4", "L = 2", "L = 1"]))
+    for coreset in all_mappings():
+        worst = mapping_cycles(coreset)
+        _, first, shift = worst_level16(coreset)
+        loaded = loaded_cycles(coreset, window_reader)
+        miss = "miss" if worst[16] > TARGET else ""
+        print(table_row([coreset.duration, mapping_name(coreset), worst[16], f"{first}, {shift}", loaded,
+                         miss] + [worst[level] for level in (8, 4, 2, 1)]))
+    print()
+    print(f"""Read ahead
+----------
+
+A read-ahead buffer between the banks and the align stage lets each bank read,
+every cycle, the earliest REG of the candidate's list that it holds and that is
+not yet read, within K list entries of the first REG of the oldest window that
+has not left. A window leaves once all its REGs are read, at most one window a
+cycle. The latency is the number of cycles from a REG's read to the first cycle
+in which a window that holds it can leave. With latency 0 the window leaves on
+the read's grant, and its data follow at a fixed delay, so the buffer must also
+hold the REGs of the windows that have left but not yet been loaded into the
+read stage. With latency 3 the window leaves once its data are in the buffer
+(read register, bank access, capture). The table gives the worst level-16 count
+over the {sum(1 for _ in all_mappings())} mappings, idle and loaded as above.""")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print(table_row(["K", "Latency", "Worst, idle", "Worst, loaded"]))
+    for latency in LATENCIES:
+        for lookahead in LOOKAHEADS:
+            results = [read_ahead_worst(coreset, lookahead, latency) for coreset in all_mappings()]
+            print(table_row([lookahead, latency, max(r[0] for r in results), max(r[1] for r in results)]))
 
 
 if __name__ == "__main__":
