@@ -85,6 +85,7 @@ module bds_reg_order (
   logic [1:0] per_cce;
   logic [2:0] radix;
   logic [2:0] width;
+  logic [2:0] group;
   logic [4:0] cces;
 
   always_comb begin
@@ -106,7 +107,14 @@ module bds_reg_order (
       {2'd1, 2'd3}: width = 3'd2;
       default: width = 3'd6;
     endcase
+    case (width)
+      3'd1: group = 3'd6;
+      3'd2: group = 3'd3;
+      3'd3: group = 3'd2;
+      default: group = 3'd1;
+    endcase
   end
+
 
   logic [2:0] state_q;
   logic [4:0] cces_q;
@@ -115,6 +123,7 @@ module bds_reg_order (
   logic [1:0] per_cce_q;
   logic [2:0] radix_q;
   logic [2:0] width_q;
+  logic [2:0] group_q;
   logic [5:0] blocks_q;
   logic [8:0] first_block_q;
   logic [9:0] last_block_q;
@@ -129,19 +138,25 @@ module bds_reg_order (
   logic [9:0] remainder_q;
   logic [3:0] step_q;
   logic [2:0] start_res_q;
-  logic [9:0] start_col_q;
+  logic [5:0] filled_q;
+  logic [2:0] successor_q [6];
+  logic [2:0] first_res_q;
+  logic [9:0] first_col_q;
+  logic [9:0] first_last_q;
   logic [2:0] res_q;
   logic [9:0] col_q;
-  logic [5:0] count_q;
+  logic [9:0] last_q;
+  logic [5:0] left_q;
   logic [1:0] symbol_q;
   logic       e1_valid_q;
   logic [5:0] e1_offset_q;
   logic [1:0] e1_symbol_q;
   logic [2:0] e1_phase_q;
+  logic [2:0] e1_size_q;
   logic       e2_valid_q;
-  logic [3:0] e2_cce_q;
-  logic [2:0] e2_phase_q;
-  logic [1:0] e2_symbol_q;
+  logic [3:0] e2_cce_q [6];
+  logic [2:0] e2_bank_q;
+  logic [2:0] e2_count_q;
   logic [6:0] wp_q;
   logic [6:0] list_q [8][8];
 
@@ -149,39 +164,104 @@ module bds_reg_order (
   assign list_wp = wp_q;
 
   // interleaver runs of the candidate
-  logic [9:0] col_lo_next;
-  logic [9:0] col_hi_next;
+  logic [9:0]  col_lo_next;
+  logic [9:0]  col_hi_next;
   logic [10:0] modulo_trial;
+  logic [9:0]  span;
+  logic [9:0]  lo_next;
+  logic [9:0]  hi_prev;
+  logic [5:0]  below;
+  logic [5:0]  above;
+  logic [5:0]  filled;
+  logic [2:0]  successor [6];
 
   always_comb begin
     col_lo_next = divide_radix({1'b0, first_block_q}, radix_q);
     col_hi_next = divide_radix(last_block_q, radix_q);
     modulo_trial = {remainder_q, shift_q[8]};
+    span = col_hi_q - 10'(col_lo_q);
+    lo_next = 10'(col_lo_q) + 10'd1;
+    hi_prev = col_hi_q - 10'd1;
+    for (int r = 0; r < 6; r++) begin
+      below[r] = 3'(r) < res_lo_q;
+      above[r] = 3'(r) > res_hi_q;
+      filled[r] = (3'(r) < radix_q) && (span >= 10'(below[r]) + 10'(above[r]));
+    end
   end
 
-  // frequency order by runs of equal residue, rotated to start at the shift
-  // the reader can stand a few entries beyond the writer, which counts as an empty list
-  logic [2:0]  next_res;
-  logic [10:0] run_lo;
-  logic [10:0] run_hi;
-  logic [10:0] next_run_lo;
-  logic [6:0]  used;
-  logic [7:0]  room;
-  logic        emit;
-  logic [1:0]  in_flight;
+  // next filled residue, wrapping at the radix because residues beyond it are never filled
+  always_comb begin
+    for (int r = 0; r < 6; r++) begin
+      successor[r] = 3'(r);
+      for (int step = 5; step >= 1; step--) begin
+        if (filled_q[(r + step) % 6]) begin
+          successor[r] = 3'((r + step) % 6);
+        end
+      end
+    end
+  end
+
+  // first group of each symbol, at the shift or at the next filled run
+  logic [2:0] start_res;
+  logic [9:0] start_col;
+  logic [9:0] start_first;
+  logic [9:0] start_last;
+  logic       start_stays;
+  logic [2:0] begin_res;
+  logic [9:0] begin_col;
+  logic [9:0] begin_last;
 
   always_comb begin
-    next_res = (res_q + 3'd1 == radix_q) ? 3'd0 : res_q + 3'd1;
-    run_lo = 11'(col_lo_q) + ((res_q < res_lo_q) ? 11'd1 : 11'd0);
-    run_hi = {1'b0, col_hi_q} - ((res_q > res_hi_q) ? 11'd1 : 11'd0);
-    next_run_lo = 11'(col_lo_q) + ((next_res < res_lo_q) ? 11'd1 : 11'd0);
-    in_flight = 2'd1 + 2'(e1_valid_q) + 2'(e2_valid_q);
+    start_res = (start_res_q == radix_q) ? 3'd0 : start_res_q;
+    start_col = (start_res_q == radix_q) ? 10'd0 : remainder_q;
+    start_first = below[start_res] ? lo_next : 10'(col_lo_q);
+    start_last = above[start_res] ? hi_prev : col_hi_q;
+    start_stays = filled_q[start_res] && (start_col <= start_last);
+    if (start_stays) begin
+      begin_res = start_res;
+      begin_col = (start_col < start_first) ? start_first : start_col;
+      begin_last = start_last;
+    end else begin
+      begin_res = successor[start_res];
+      begin_col = below[begin_res] ? lo_next : 10'(col_lo_q);
+      begin_last = above[begin_res] ? hi_prev : col_hi_q;
+    end
+  end
+
+  // groups of up to 6 / width bundles of one run, rotated to start at the shift
+  // the reader can stand a few entries beyond the writer, which counts as an empty list
+  logic [9:0] remaining;
+  logic       run_end;
+  logic       symbol_end;
+  logic [2:0] size;
+  logic [2:0] next_res;
+  logic [6:0] used;
+  logic [6:0] limit;
+  logic       emit;
+
+  always_comb begin
+    remaining = last_q - col_q;
+    run_end = remaining < 10'(group_q);
+    symbol_end = (left_q <= 6'(group_q)) && (10'(left_q - 6'd1) <= remaining);
+    if (symbol_end) begin
+      size = 3'(left_q);
+    end else if (run_end) begin
+      size = 3'(remaining) + 3'd1;
+    end else begin
+      size = group_q;
+    end
+    next_res = successor_q[res_q];
     used = wp_q - list_rp;
     if (used[6:4] == 3'b111) begin
       used = 7'd0;
     end
-    room = 8'(used) + 8'(width_q) * 8'(in_flight);
-    emit = (state_q == WALK) && ({1'b0, col_q} >= run_lo) && ($signed({1'b0, col_q}) <= $signed(run_hi)) && (room <= 8'd64);
+    // room for six entries for each group in flight
+    case ({e1_valid_q, e2_valid_q})
+      2'b00: limit = 7'd58;
+      2'b11: limit = 7'd46;
+      default: limit = 7'd52;
+    endcase
+    emit = (state_q == WALK) && (used <= limit);
   end
 
   always_ff @(posedge clk) begin
@@ -216,7 +296,7 @@ module bds_reg_order (
           end
         end
         WALK: begin
-          if (emit && count_q == blocks_q - 6'd1 && symbol_q == symbols_q - 2'd1) begin
+          if (emit && symbol_end && symbol_q == symbols_q - 2'd1) begin
             state_q <= IDLE;
           end
         end
@@ -234,6 +314,7 @@ module bds_reg_order (
       per_cce_q <= per_cce;
       radix_q <= radix;
       width_q <= width;
+      group_q <= group;
       cces_q <= cces;
       n_cce_q <= n_cce;
       shift_q <= legal ? shift : 9'd0;
@@ -266,46 +347,46 @@ module bds_reg_order (
     if (state_q == TURN) begin
       remainder_q <= total_q - remainder_q;
       start_res_q <= 3'd0;
+      filled_q <= filled;
     end
     if (state_q == SPLIT) begin
+      successor_q <= successor;
       if (remainder_q >= columns_q && start_res_q != radix_q) begin
         remainder_q <= remainder_q - columns_q;
         start_res_q <= start_res_q + 3'd1;
       end else begin
-        start_col_q <= (start_res_q == radix_q) ? 10'd0 : remainder_q;
-        if (start_res_q == radix_q) begin
-          start_res_q <= 3'd0;
-        end
-        res_q <= (start_res_q == radix_q) ? 3'd0 : start_res_q;
-        col_q <= (start_res_q == radix_q) ? 10'd0 : remainder_q;
-        count_q <= 6'd0;
+        first_res_q <= begin_res;
+        first_col_q <= begin_col;
+        first_last_q <= begin_last;
+        res_q <= begin_res;
+        col_q <= begin_col;
+        last_q <= begin_last;
+        left_q <= blocks_q;
         symbol_q <= 2'd0;
       end
     end
-    if (state_q == WALK) begin
-      if ({1'b0, col_q} < run_lo) begin
-        col_q <= run_lo[9:0];
-      end else if ($signed({1'b0, col_q}) > $signed(run_hi)) begin
+    if (emit) begin
+      if (symbol_end) begin
+        symbol_q <= symbol_q + 2'd1;
+        res_q <= first_res_q;
+        col_q <= first_col_q;
+        last_q <= first_last_q;
+        left_q <= blocks_q;
+      end else if (run_end) begin
         res_q <= next_res;
-        col_q <= next_run_lo[9:0];
-      end else if (emit) begin
-        if (count_q == blocks_q - 6'd1) begin
-          count_q <= 6'd0;
-          symbol_q <= symbol_q + 2'd1;
-          res_q <= start_res_q;
-          col_q <= start_col_q;
-        end else begin
-          count_q <= count_q + 6'd1;
-          col_q <= col_q + 10'd1;
-        end
+        col_q <= below[next_res] ? lo_next : 10'(col_lo_q);
+        last_q <= above[next_res] ? hi_prev : col_hi_q;
+        left_q <= left_q - 6'(size);
+      end else begin
+        col_q <= col_q + 10'(group_q);
+        left_q <= left_q - 6'(group_q);
       end
     end
   end
 
-  // emitted bundle: its cce, and its bank phase u (c + (b - 1) r) mod 6 from its
-  // interleaver column c and row r, u REGs a symbol and b bundles a cce
+  // first bundle of the group: its offset, and its bank phase u (c + (b - 1) r) mod 6
+  // from its interleaver column c and row r, u REGs a symbol and b bundles a cce
   logic [5:0] offset;
-  logic [3:0] cce_offset;
   logic [4:0] turn;
   logic [2:0] turn_six;
   logic [2:0] phase;
@@ -317,27 +398,77 @@ module bds_reg_order (
     phase = modulo_six(5'(turn_six) * 5'(width_q));
   end
 
-  logic [11:0] third;
-
-  always_comb begin
-    third = 12'(e1_offset_q) * 12'd43;
-    case (per_cce_q)
-      2'd2: cce_offset = 4'(e1_offset_q >> 1);
-      2'd3: cce_offset = third[10:7];
-      default: cce_offset = e1_offset_q[3:0];
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (emit) begin
       e1_offset_q <= offset;
       e1_symbol_q <= symbol_q;
       e1_phase_q <= phase;
+      e1_size_q <= size;
     end
+  end
+
+  // bundle g of the group lies g radix blocks further, and its banks follow on from those of bundle 0
+  logic [11:0] third;
+  logic [3:0]  first_cce_offset;
+  logic [1:0]  first_block_part;
+  logic [3:0]  bundle_cce [6];
+  logic [3:0]  entry_cce [6];
+  logic [2:0]  count;
+  logic [2:0]  symbol_phase;
+  logic [2:0]  first_bank;
+
+  always_comb begin
+    third = 12'(e1_offset_q) * 12'd43;
+    case (per_cce_q)
+      2'd2: begin
+        first_cce_offset = 4'(e1_offset_q >> 1);
+        first_block_part = {1'b0, e1_offset_q[0]};
+      end
+      2'd3: begin
+        first_cce_offset = third[10:7];
+        first_block_part = 2'(e1_offset_q) - 2'(third[8:7] + {third[7], 1'b0});
+      end
+      default: begin
+        first_cce_offset = e1_offset_q[3:0];
+        first_block_part = 2'd0;
+      end
+    endcase
+    for (int g = 0; g < 6; g++) begin
+      logic [5:0] ahead;
+      ahead = 6'(first_block_part) + 6'(g) * 6'(radix_q);
+      case (per_cce_q)
+        2'd2: bundle_cce[g] = first_cce_offset + 4'(ahead >> 1);
+        2'd3: bundle_cce[g] = first_cce_offset + 4'(ahead / 6'd3);
+        default: bundle_cce[g] = first_cce_offset + 4'(ahead);
+      endcase
+    end
+    for (int j = 0; j < 6; j++) begin
+      case (width_q)
+        3'd1: entry_cce[j] = bundle_cce[j];
+        3'd2: entry_cce[j] = bundle_cce[j / 2];
+        3'd3: entry_cce[j] = bundle_cce[j / 3];
+        default: entry_cce[j] = bundle_cce[0];
+      endcase
+    end
+    case (width_q)
+      3'd1: count = e1_size_q;
+      3'd2: count = {e1_size_q[1:0], 1'b0};
+      3'd3: count = e1_size_q[1] ? 3'd6 : 3'd3;
+      default: count = 3'd6;
+    endcase
+    case (symbols_q)
+      2'd2: symbol_phase = (e1_symbol_q != 2'd0) ? 3'd3 : 3'd0;
+      2'd3: symbol_phase = {e1_symbol_q, 1'b0};
+      default: symbol_phase = 3'd0;
+    endcase
+    first_bank = modulo_six(5'(e1_phase_q) + 5'(symbol_phase));
+  end
+
+  always_ff @(posedge clk) begin
     if (e1_valid_q) begin
-      e2_cce_q <= cce_offset;
-      e2_phase_q <= e1_phase_q;
-      e2_symbol_q <= e1_symbol_q;
+      e2_cce_q <= entry_cce;
+      e2_bank_q <= first_bank;
+      e2_count_q <= count;
     end
   end
 
@@ -349,28 +480,20 @@ module bds_reg_order (
     end
   end
 
-  // list write, one bundle in one symbol
-  logic [2:0] symbol_phase;
-  logic [2:0] first_bank;
+  // list write, up to six entries of one group
   logic [7:0] write_enable;
   logic [2:0] write_row [8];
   logic [6:0] write_word [8];
 
   always_comb begin
-    case (symbols_q)
-      2'd2: symbol_phase = (e2_symbol_q != 2'd0) ? 3'd3 : 3'd0;
-      2'd3: symbol_phase = {e2_symbol_q, 1'b0};
-      default: symbol_phase = 3'd0;
-    endcase
-    first_bank = modulo_six(5'(e2_phase_q) + 5'(symbol_phase));
     for (int b = 0; b < 8; b++) begin
       logic [2:0] position;
       logic [5:0] entry;
       position = 3'(b) - wp_q[2:0];
       entry = wp_q[5:0] + 6'(position);
-      write_enable[b] = e2_valid_q && (position < width_q);
+      write_enable[b] = e2_valid_q && (position < e2_count_q);
       write_row[b] = entry[5:3];
-      write_word[b] = {e2_cce_q, modulo_six(5'(first_bank) + 5'(position))};
+      write_word[b] = {e2_cce_q[(position > 3'd5) ? 3'd5 : position], modulo_six(5'(e2_bank_q) + 5'(position))};
     end
   end
 
@@ -378,7 +501,7 @@ module bds_reg_order (
     if (!rst_n || abort) begin
       wp_q <= 7'd0;
     end else if (e2_valid_q) begin
-      wp_q <= wp_q + 7'(width_q);
+      wp_q <= wp_q + 7'(e2_count_q);
     end
   end
 
