@@ -66,7 +66,8 @@
       "+test=workload",
       "+test=ranking",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=read_cycles"
     ]
   },
   "spec": "doc/specification.rst",

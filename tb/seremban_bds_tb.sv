@@ -58,6 +58,12 @@ module seremban_bds_tb;
   localparam int R_REG = 1;
   localparam int R_WAIT = 2;
 
+  // L16_READS checks
+  localparam int L16_EXACT = 0;
+  localparam int L16_LOADED = 1;
+  localparam int L16_BOUNDS = 2;
+  localparam int L16_WINDOWS = 27;
+
   // register map
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_STATUS = 10'h002;
@@ -135,6 +141,7 @@ module seremban_bds_tb;
   logic [31:0] h_b [$];
   logic [31:0] h_c [$];
   int          h_k [$];
+  string       h_text [$];
   int          d_op [$];
   logic [127:0] d_beat [$];
   int          d_n [$];
@@ -176,6 +183,7 @@ module seremban_bds_tb;
   string first_error = "";
   bit    finished = 1'b0;
   int    abort_max = -1;
+  int    l16_worst = 0;
   longint mark_cycle = 0;
 
   // time base and monitor state
@@ -272,6 +280,10 @@ module seremban_bds_tb;
     // a trip with no beat of its occasion on the bus measures nothing
     if (abort_max > 0)
       $display("FIGURE abort_cycles %0d", abort_max);
+    if (l16_worst > 0)
+      $display("FIGURE al16_read_cycles %0d", l16_worst);
+    else
+      $display("no level-16 candidate was read undisturbed in this run");
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -401,8 +413,9 @@ module seremban_bds_tb;
       end else if (keyword == "waitdrain") begin
         add_host(H_WAITDRAIN, 0, 0, 0, 0);
       end else if (keyword == "l16") begin
-        expect_fields(2, $fscanf(fd, "%d %d", value[0], value[1]));
-        add_host(H_L16, 0, value[1], 0, value[0]);
+        expect_fields(4, $fscanf(fd, "%d %d %d %d", value[0], value[1], value[2], value[3]));
+        count = $fgets(line, fd);
+        add_host(H_L16, value[1], value[2], value[3], value[0], trim(line));
       end else if (keyword == "mark") begin
         add_host(H_MARK, 0, 0, 0, 0);
       end else if (keyword == "cycles") begin
@@ -445,12 +458,24 @@ module seremban_bds_tb;
       fail($sformatf("case file: a record with %0d of its %0d fields", got, wanted));
   endfunction
 
-  function automatic void add_host(int op, logic [31:0] a, logic [31:0] b, logic [31:0] c, int k);
+  function automatic void add_host(int op, logic [31:0] a, logic [31:0] b, logic [31:0] c, int k,
+                                   string text = "");
     h_op.push_back(op);
     h_a.push_back(a);
     h_b.push_back(b);
     h_c.push_back(c);
     h_k.push_back(k);
+    h_text.push_back(text);
+  endfunction
+
+  function automatic string trim(string text);
+    int first = 0;
+    int last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t"))
+      first++;
+    while (last >= first && (text[last] == "\n" || text[last] == "\r" || text[last] == " "))
+      last--;
+    return (first > last) ? "" : text.substr(first, last);
   endfunction
 
   function automatic void add_dm(int op, logic [127:0] beat, int n);
@@ -1203,26 +1228,43 @@ module seremban_bds_tb;
                      expected));
   endtask
 
-  task automatic check_l16(int mode, int expected);
+  // least and most are the model's fewest and most read cycles among the level-16 candidates that
+  // may have been read since L16_READS was cleared, surely the largest among those surely read
+  task automatic check_l16(int mode, int least, int most, int surely, string label);
     logic [31:0] rdata;
     bit ok;
-    int low;
-    int high;
+    int clean;
+    int any;
     reg_access(1'b0, ADDR_L16, 0, rdata, ok);
-    low = int'(rdata[7:0]);
-    high = int'(rdata[15:8]);
-    if (mode == 0) begin
-      $display("FIGURE al16_read_cycles %0d", low);
-      if (low != expected || high != expected)
-        fail($sformatf("L16_READS %h, expected %0d in both fields", rdata, expected));
-    end else if (mode == 1) begin
-      $display("FIGURE al16_read_cycles_loaded %0d", high);
-      if (high < expected || (low != 0 && low != expected))
-        fail($sformatf("L16_READS %h with the demapper streaming, expected at least %0d", rdata,
-                       expected));
-    end else if (low != expected || high != expected)
-      fail($sformatf("L16_READS %h, expected %0d in both fields", rdata, expected));
-    reg_write_word(ADDR_L16, 0);
+    if (!ok)
+      return;
+    clean = int'(rdata[7:0]);
+    any = int'(rdata[15:8]);
+    if (clean > l16_worst)
+      l16_worst = clean;
+    if (mode == L16_EXACT) begin
+      $display("level-16 read cycles %0d undisturbed, %0d any, model %0d: %s", clean, any, most, label);
+      if (rdata !== 32'(most * 257))
+        fail($sformatf("L16_READS %h, expected %0d in both fields (%s)", rdata, most, label));
+      return;
+    end
+    if (mode == L16_LOADED)
+      $display("FIGURE al16_read_cycles_loaded %0d", any);
+    if (most == 0) begin
+      if (rdata !== 32'h0)
+        fail($sformatf("L16_READS %h, but no level-16 candidate was read", rdata));
+      return;
+    end
+    $display("level-16 read cycles %0d undisturbed, %0d any, model %0d to %0d", clean, any, least,
+             most);
+    if (clean == 0)
+      $display("no level-16 candidate read undisturbed since L16_READS was cleared");
+    else if (clean < least || clean > most || clean < L16_WINDOWS)
+      fail($sformatf("L16_READS %h: undisturbed count %0d outside the model's %0d to %0d", rdata,
+                     clean, least, most));
+    if (any < surely || any < clean || rdata[31:16] !== 16'h0)
+      fail($sformatf("L16_READS %h: count of any candidate below %0d or below the undisturbed one",
+                     rdata, surely));
   endtask
 
   task automatic host_thread();
@@ -1294,7 +1336,7 @@ module seremban_bds_tb;
             reg_access(1'b0, ADDR_STATUS, 0, status, ok);
           while (status[6] && !finished);
         end
-        H_L16: check_l16(h_k[pc], int'(h_b[pc]));
+        H_L16: check_l16(h_k[pc], int'(h_a[pc]), int'(h_b[pc]), int'(h_c[pc]), h_text[pc]);
         H_MARK: mark_cycle = cycle;
         H_CYCLES: $display("FIGURE cycles %0d", cycle - mark_cycle);
         H_HOLD: reg_hold = h_k[pc];
