@@ -2,9 +2,9 @@ from dataclasses import dataclass
 
 from gold import cinit, gold
 from hashing import LEVELS, enumerate_candidates, hash_offset
-from rate import (PUNCTURING, REPETITION, SHORTENING, rate_recover, read_cycles, read_windows, select_n,
-                  window_costs)
-from reg_order import coreset_order, reg_bank, reg_list
+from rate import PUNCTURING, REPETITION, SHORTENING, rate_recover, read_windows, select_n, window_costs
+from read_ahead import read_cycles
+from reg_order import build_cycles, coreset_order, reg_bank, reg_list
 from scheduler import build_table, charge
 
 QUALITY_LIMIT = 2047
@@ -116,7 +116,8 @@ def candidate(coreset, spaces, entry, index, buffer, store=None):
                   header=make_header(entry, spaces, index, buffer, e_len, n, k, mode, c_init),
                   header_tag=index | buffer << 6 | 1 << 15,
                   regs=regs, read_cycles=read_cycles([bank for _, bank, _, _ in regs],
-                                                     read_windows(e_len, n, mode)),
+                                                     read_windows(e_len, n, mode),
+                                                     built=build_cycles(coreset, level, first)),
                   llrs=None, y=None, rows=None)
     if store is not None:
         e = llr_sequence(coreset, store, level, first)

@@ -43,10 +43,3 @@ def read_windows(e_len, n, mode):
 def window_costs(banks, windows):
     """Read cycles of each window when it is read alone: the largest number of its REGs in one bank."""
     return [max(Counter(banks[first // 18:last // 18 + 1]).values()) for first, last in windows]
-
-
-def read_cycles(banks, windows):
-    """Cycles from the first window leaving the read stage to the last one, both counted, for the
-    reader that takes one window at a time. The first window's extra reads come before it leaves."""
-    costs = window_costs(banks, windows)
-    return 1 + sum(costs[1:]) if costs else 0

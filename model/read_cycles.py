@@ -1,14 +1,13 @@
 from dataclasses import replace
 
-from bds_model import LEVELS, Coreset, read_cycles, read_windows, reg_list, select_n
-from read_ahead import cycling_writes, read_ahead, window_reader
+from bds_model import LEVELS, Coreset, build_cycles, read_cycles, read_windows, reg_list, select_n
+from read_ahead import cycling_writes, ring_reader, window_reader
 
 N_CCE = 96
 TARGET = 27
 PAYLOAD_RANGE = (36, 164)
 LOADED_SHIFT_STEP = 7
-LOOKAHEADS = (6, 8, 12, 16, 20)
-LATENCIES = (0, 3)
+RING_SIZES = (10, 12, 14, 16)
 
 
 def mappings(duration):
@@ -36,11 +35,13 @@ def shifts(coreset):
 
 
 def level16_lists(coreset):
-    """Banks of every level-16 candidate: each shift index and first CCE, with its shift."""
+    """Banks of every level-16 candidate, each shift index and first CCE, and the cycles in which
+    the list builder writes them."""
     for shift in shifts(coreset):
         shifted = replace(coreset, shift=shift)
         for first in range(0, N_CCE - 15, 16):
-            yield shift, first, [bank for _, bank, _, _ in reg_list(shifted, 16, first)]
+            banks = [bank for _, bank, _, _ in reg_list(shifted, 16, first)]
+            yield shift, first, banks, build_cycles(shifted, 16, first)
 
 
 def mapping_cycles(coreset):
@@ -54,7 +55,8 @@ def mapping_cycles(coreset):
         for level in LEVELS:
             for first in range(0, N_CCE - level + 1, level):
                 banks = [bank for _, bank, _, _ in reg_list(shifted, level, first)]
-                worst[level] = max(worst[level], max(read_cycles(banks, w) for w in windows[level]))
+                built = build_cycles(shifted, level, first)
+                worst[level] = max(worst[level], max(read_cycles(banks, w, built=built) for w in windows[level]))
     return worst
 
 
@@ -62,11 +64,16 @@ def worst_level16(coreset):
     """Worst level-16 count of the RTL's reader and its first CCE and shift, lowest on ties."""
     windows = read_windows(1728, 512, 0)
     best = (-1, 0, 0)
-    for shift, first, banks in level16_lists(coreset):
-        cycles = read_cycles(banks, windows)
+    for shift, first, banks, built in level16_lists(coreset):
+        cycles = read_cycles(banks, windows, built=built)
         if cycles > best[0]:
             best = (cycles, first, shift)
     return best
+
+
+def window_reader_worst(coreset):
+    windows = read_windows(1728, 512, 0)
+    return max(window_reader(banks, windows) for _, _, banks, _ in level16_lists(coreset))
 
 
 def loaded_cycles(coreset, reader):
@@ -74,16 +81,17 @@ def loaded_cycles(coreset, reader):
     each of the six phases, on every seventh shift index."""
     windows = read_windows(1728, 512, 0)
     worst = 0
-    for shift, _, banks in level16_lists(coreset):
+    for shift, _, banks, built in level16_lists(coreset):
         if shift % LOADED_SHIFT_STEP == 0:
-            worst = max(worst, max(reader(banks, windows, cycling_writes(phase)) for phase in range(6)))
+            worst = max(worst, max(reader(banks, windows, cycling_writes(phase), built) for phase in range(6)))
     return worst
 
 
-def read_ahead_worst(coreset, lookahead, latency):
+def ring_worst(coreset, entries):
     windows = read_windows(1728, 512, 0)
-    idle = max(read_ahead(banks, windows, lookahead, latency) for _, _, banks in level16_lists(coreset))
-    loaded = loaded_cycles(coreset, lambda b, w, writes: read_ahead(b, w, lookahead, latency, writes))
+    idle = max(ring_reader(banks, windows, entries, built=built) for _, _, banks, built in level16_lists(coreset))
+    loaded = loaded_cycles(coreset, lambda b, w, writes, built: ring_reader(b, w, entries, write_bank=writes,
+                                                                             built=built))
     return idle, loaded
 
 
@@ -105,53 +113,47 @@ from the cycle in which its first window leaves the read stage to the cycle in
 which its last one does, both counted, so the fewest possible are {TARGET}, 14, 7, 4
 and 2 at levels 16, 8, 4, 2 and 1.
 
-The RTL reads one window at a time. A window spans at most five REGs of the
-candidate and needs as many read cycles as the largest number of these REGs
-that share one bank. Extra reads of the first window come before it leaves and
-are not counted. The first table gives the worst count for a CORESET of {N_CCE}
-CCEs, which allows every mapping listed, over every first CCE of the level and
-every shift index, and at levels 1 and 2 over both puncturing and shortening.
-The worst level-16 candidate's first CCE and shift index are given too. The
-loaded column has a demapper write in every cycle, cycling through the six
-banks at each of the six phases, on every {LOADED_SHIFT_STEP}th shift index. A level-16
-count above {TARGET} is marked as a miss.""")
+The counts below come from the reference model of the RTL's read-ahead ring of
+16 REGs (model/read_ahead.py), with the list builder's write cycles, for a CORESET of {N_CCE} CCEs, which allows every
+mapping listed. Each figure is the worst case over every first CCE of the level
+and every shift index, and at levels 1 and 2 over both puncturing and
+shortening. The worst level-16 candidate's first CCE and shift index are given.
+The loaded column has a demapper write in every cycle, cycling through the six
+banks at each of the six phases, on every {LOADED_SHIFT_STEP}th shift index. The column
+headed one window gives the worst level-16 count of a reader that takes one
+window at a time and reads a window again where two of its REGs share a bank,
+which the ring replaced. A level-16 count above {TARGET} is marked as a miss.""")
     print()
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    print(table_row(["D", "Mapping", "L = 16", "Worst at CCE, shift", "L = 16 loaded", "Miss",
-                     "L = 8", "L = 4", "L = 2", "L = 1"]))
+    print(table_row(["D", "Mapping", "L = 16, one window", "L = 16", "Worst at CCE, shift", "L = 16 loaded",
+                     "Miss", "L = 8", "L = 4", "L = 2", "L = 1"]))
     for coreset in all_mappings():
         worst = mapping_cycles(coreset)
         _, first, shift = worst_level16(coreset)
-        loaded = loaded_cycles(coreset, window_reader)
+        loaded = loaded_cycles(coreset, lambda b, w, writes, built: read_cycles(b, w, writes, built))
         miss = "miss" if worst[16] > TARGET else ""
-        print(table_row([coreset.duration, mapping_name(coreset), worst[16], f"{first}, {shift}", loaded,
-                         miss] + [worst[level] for level in (8, 4, 2, 1)]))
+        print(table_row([coreset.duration, mapping_name(coreset), window_reader_worst(coreset), worst[16],
+                         f"{first}, {shift}", loaded, miss] + [worst[level] for level in (8, 4, 2, 1)]))
     print()
-    print(f"""Read ahead
-----------
+    print(f"""Ring size
+---------
 
-A read-ahead buffer between the banks and the align stage lets each bank read,
-every cycle, the earliest REG of the candidate's list that it holds and that is
-not yet read, within K list entries of the first REG of the oldest window that
-has not left. A window leaves once all its REGs are read, at most one window a
-cycle. The latency is the number of cycles from a REG's read to the first cycle
-in which a window that holds it can leave. With latency 0 the window leaves on
-the read's grant, and its data follow at a fixed delay, so the buffer must also
-hold the REGs of the windows that have left but not yet been loaded into the
-read stage. With latency 3 the window leaves once its data are in the buffer
-(read register, bank access, capture). The table gives the worst level-16 count
-over the {sum(1 for _ in all_mappings())} mappings, idle and loaded as above.""")
+The ring holds the REGs of the list from the first one that the waiting window
+needs. A REG takes three cycles from the bank's pick to the cycle in which a
+window that holds it can leave, and its data reach the read stage two cycles
+after that, so the ring must reach well beyond the five REGs of one window. The
+table gives the worst level-16 count over the {sum(1 for _ in all_mappings())} mappings for
+several ring sizes, idle and loaded as above. The RTL has 16.""")
     print()
     print(".. list-table::")
     print("   :header-rows: 1")
     print()
-    print(table_row(["K", "Latency", "Worst, idle", "Worst, loaded"]))
-    for latency in LATENCIES:
-        for lookahead in LOOKAHEADS:
-            results = [read_ahead_worst(coreset, lookahead, latency) for coreset in all_mappings()]
-            print(table_row([lookahead, latency, max(r[0] for r in results), max(r[1] for r in results)]))
+    print(table_row(["REGs in the ring", "Worst, idle", "Worst, loaded"]))
+    for entries in RING_SIZES:
+        results = [ring_worst(coreset, entries) for coreset in all_mappings()]
+        print(table_row([entries, max(r[0] for r in results), max(r[1] for r in results)]))
 
 
 if __name__ == "__main__":

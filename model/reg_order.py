@@ -58,3 +58,36 @@ def reg_list(coreset, level, first_cce):
 
 def coreset_order(coreset):
     return reg_list(coreset, coreset.n_cce, 0)
+
+
+def build_cycles(coreset, level, first_cce):
+    """Cycle, counted from the first, in which the list builder writes each entry of the
+    candidate's REG list. Each cycle it writes a group of bundles of one run in one symbol: at
+    most 6 / w bundles of w REGs a symbol, and never past the end of the run, where a run is a
+    stretch of bundles with the same interleaver row at consecutive frequency positions."""
+    bundle = coreset.bundle if coreset.interleaved else 6
+    per_cce = 6 // bundle
+    width = bundle // coreset.duration
+    group = 6 // width
+    rows = coreset.ilv_size if coreset.interleaved else 1
+    positions = bundle_positions(coreset, bundle)
+    found = sorted((positions[x], x % rows)
+                   for x in range(first_cce * per_cce, (first_cce + level) * per_cce))
+    runs = []
+    previous = None
+    for position, row in found:
+        if previous is not None and row == previous[1] and position == previous[0] + 1:
+            runs[-1] += 1
+        else:
+            runs.append(1)
+        previous = (position, row)
+    cycles = []
+    cycle = 0
+    for _ in range(coreset.duration):
+        for run in runs:
+            while run > 0:
+                taken = min(group, run)
+                cycles += [cycle] * (taken * width)
+                run -= taken
+                cycle += 1
+    return cycles

@@ -1,7 +1,8 @@
 import pytest
 
-from bds_model import (PUNCTURING, REPETITION, SHORTENING, Coreset, rate_recover, read_cycles,
-                       read_windows, reg_list, select_n, window_costs)
+from bds_model import (PUNCTURING, REPETITION, SHORTENING, Coreset, rate_recover, read_windows,
+                       reg_list, select_n, window_costs)
+from read_ahead import window_reader
 
 MODES_K64 = [(128, SHORTENING), (256, PUNCTURING), (512, PUNCTURING), (512, REPETITION), (512, REPETITION)]
 MODES_K81 = MODES_K64
@@ -51,29 +52,29 @@ def test_window_needs_bank_twice():
     assert window_costs([0, 1, 2, 3, 0], [(0, 63)]) == [1]
 
 
-def test_read_cycles_count_from_first_window():
+def test_window_reader_counts_from_first_window():
     # a conflict in the first window is read before it leaves; one in a later window costs a cycle
     banks = [0, 1, 2, 0, 4, 5, 3, 1, 2]
     assert window_costs(banks, [(0, 63), (64, 127)]) == [2, 1]
-    assert read_cycles(banks, [(0, 63), (64, 127)]) == 2
+    assert window_reader(banks, [(0, 63), (64, 127)]) == 2
     banks = [0, 1, 2, 3, 4, 5, 0, 4, 1]
     assert window_costs(banks, [(0, 63), (64, 127)]) == [1, 2]
-    assert read_cycles(banks, [(0, 63), (64, 127)]) == 3
-    assert read_cycles(banks, []) == 0
+    assert window_reader(banks, [(0, 63), (64, 127)]) == 3
+    assert window_reader(banks, []) == 0
 
 
 @pytest.mark.parametrize("interleaved, size", [(False, 2), (True, 2), (True, 3), (True, 6)])
-def test_level16_one_symbol(interleaved, size):
+def test_window_reader_level16_one_symbol(interleaved, size):
     windows = read_windows(1728, 512, REPETITION)
     for shift in (0, 7):
         coreset = Coreset(96, 0, 1, 0, interleaved, 6, size, shift)
         for first in range(0, 96, 16):
             banks = [bank for _, bank, _, _ in reg_list(coreset, 16, first)]
-            assert read_cycles(banks, windows) == 27
+            assert window_reader(banks, windows) == 27
 
 
-def test_level16_two_symbols():
+def test_window_reader_level16_two_symbols():
     # symbol 0 ends on banks 4, 5 and symbol 1 starts on 3, 4, inside window 832 to 895
     banks = [bank for _, bank, _, _ in reg_list(Coreset(96, 0, 2, 0, False), 16, 0)]
     assert banks[46:50] == [4, 5, 3, 4]
-    assert read_cycles(banks, read_windows(1728, 512, REPETITION)) == 28
+    assert window_reader(banks, read_windows(1728, 512, REPETITION)) == 28

@@ -1,17 +1,34 @@
 import pytest
 
 from bds_model import Coreset, read_cycles, read_windows, reg_list
-from read_ahead import cycling_writes, read_ahead, window_reader
+from read_ahead import cycling_writes, read_ahead, ring_reader, window_reader
 
 TWO_WINDOWS = [(0, 63), (64, 127)]
 
 
-def test_window_reader_matches_read_cycles():
+def test_read_cycles_is_the_ring():
     windows = read_windows(1728, 512, 0)
     for coreset in (Coreset(96, 0, 2, 0, False), Coreset(96, 0, 3, 0, True, 3, 6, 5)):
         for first in (0, 32, 80):
             banks = [bank for _, bank, _, _ in reg_list(coreset, 16, first)]
-            assert window_reader(banks, windows) == read_cycles(banks, windows)
+            assert read_cycles(banks, windows) == ring_reader(banks, windows)
+
+
+def test_ring_timing():
+    # positions 0 to 7 enter in cycle 0, banks pick 0 to 5 in cycle 1 and read them in cycle 2,
+    # when the first window leaves; REGs 6 to 8, picked in cycle 2, let the second leave in cycle 3
+    banks = [0, 1, 2, 3, 4, 5, 0, 4, 1]
+    assert ring_reader(banks, TWO_WINDOWS) == 2
+    # a write takes bank 4 in cycle 3, so REG 7 is picked again in cycle 4 and read in cycle 5
+    assert ring_reader(banks, TWO_WINDOWS, write_bank=lambda cycle: 4 if cycle == 3 else None) == 4
+    # five entries hold REGs 0 to 4 until the first window leaves, and 5 to 7 enter a cycle later
+    assert ring_reader(banks, TWO_WINDOWS, entries=5) == 4
+
+
+def test_ring_two_symbols():
+    # the window reader's conflict in window 832 to 895 is read ahead
+    banks = [bank for _, bank, _, _ in reg_list(Coreset(96, 0, 2, 0, False), 16, 0)]
+    assert ring_reader(banks, read_windows(1728, 512, 0)) == 27
 
 
 def test_window_reader_denied_read():

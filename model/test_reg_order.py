@@ -1,4 +1,4 @@
-from bds_model import Coreset, reg_bank, reg_list
+from bds_model import Coreset, build_cycles, reg_bank, reg_list
 
 
 def test_design_review_interleaver():
@@ -65,3 +65,18 @@ def test_every_cce_has_six_banks():
                     for cce in range(n_cce):
                         banks = sorted(bank for _, bank, _, _ in reg_list(coreset, 1, cce))
                         assert banks == list(range(6)), (coreset, cce)
+
+
+def test_build_cycles_follow_runs():
+    # 3 symbols, bundles of 3 (one REG a symbol), R = 6, shift 39: the candidate at CCE 64 has
+    # runs of 1, 5, 5, 5, 6, 6 and 4 bundles in frequency order, and the builder writes up to six
+    # bundles of one run a cycle, the same runs again in each symbol
+    coreset = Coreset(96, 0, 3, 0, True, 3, 6, 39)
+    cycles = build_cycles(coreset, 16, 64)
+    assert len(cycles) == 96
+    assert [cycles.count(c) for c in range(7)] == [1, 5, 5, 5, 6, 6, 4]
+    assert cycles[32] == 7 and cycles[-1] == 20
+    # a non-interleaved 1-symbol CORESET writes one CCE of six REGs a cycle
+    assert build_cycles(Coreset(96, 0, 1, 0, False), 16, 0) == [c for c in range(16) for _ in range(6)]
+    # 2 symbols, bundles of 6: three REGs a symbol, two bundles a cycle
+    assert build_cycles(Coreset(96, 0, 2, 0, False), 4, 8) == [0] * 6 + [1] * 6 + [2] * 6 + [3] * 6

@@ -850,7 +850,7 @@ def read_cycles():
     # a first window that needs one bank twice, whose extra read comes before the count starts
     shape, first = next(
         (replace(table_shape, shift=shift), first)
-        for table_shape in types for shift, first, banks in level16_lists(table_shape)
+        for table_shape in types for shift, first, banks, _ in level16_lists(table_shape)
         if model.window_costs(banks, windows)[0] > 1)
     shape = replace(shape, slot=len(types), coreset_id=1)
     occ = case.occasion(len(types) % 2, shape, [level16_space(shape, first, payload, 950)])
