@@ -66,7 +66,9 @@ module bds_assembler (
   logic        gold_pending_q;
   logic [1:0]  cand_rows;
 
-  assign cand_ready = !abort && !pending_q && !header_pending_q && build_ready;
+  logic [1:0]  fill_count_q;
+
+  assign cand_ready = !abort && !pending_q && !header_pending_q && build_ready && (fill_count_q != 2'd2);
   assign accept = cand_valid && cand_ready;
 
   always_comb begin
@@ -98,10 +100,9 @@ module bds_assembler (
 
   // REG list, built ahead of the reads
   logic [6:0]      list_wp;
-  logic [6:0]      list_rp;
-  logic [6:0]      list_addr;
-  logic [4:0][3:0] list_cce;
-  logic [4:0][2:0] list_bank;
+  logic [6:0]      fill_q;
+  logic [7:0][3:0] list_cce;
+  logic [7:0][2:0] list_bank;
 
   bds_reg_order u_reg_order (
     .clk         (clk),
@@ -118,8 +119,8 @@ module bds_assembler (
     .first_cce   (cand_first_cce),
     .level       (cand_level),
     .list_wp     (list_wp),
-    .list_rp     (list_rp),
-    .list_addr   (list_addr),
+    .list_rp     (fill_q),
+    .list_addr   (fill_q),
     .list_cce    (list_cce),
     .list_bank   (list_bank)
   );
@@ -191,14 +192,10 @@ module bds_assembler (
   logic [2:0]         pass_last_slot;
   logic signed [8:0]  pass_tail;
   logic [4:0]         pass_needed;
-  logic [6:0]         pass_need_end;
-  logic [6:0]         pass_available;
-  logic               pass_ready;
   logic               pass_last_read;
   logic               pass_last;
   logic [5:0]         skew_sum;
   logic               skew_carry;
-  logic [6:0]         sequence_position;
 
   always_comb begin
     // lists are 6L entries long, so a list starts at an even entry
@@ -233,24 +230,10 @@ module bds_assembler (
     for (int t = 0; t < 5; t++) begin
       pass_needed[t] = pass_read && (3'(t) >= pass_first_slot) && (3'(t) <= pass_last_slot);
     end
-    list_addr = sequence_list_q;
-    pass_need_end = list_addr + 7'(pass_last_slot) + 7'd1;
-    pass_available = list_wp - pass_need_end;
-    pass_ready = !pass_read || !pass_available[6];
     pass_last_read = pass_read && (pass_high_raw <= 13'sd64);
     pass_last = sequence_repeat_q ? (pass_high_raw <= 13'sd64) : (sequence_row_q == sequence_last_row);
     skew_sum = 6'(sequence_skew_q) + 6'd10;
     skew_carry = skew_sum >= 6'd18;
-    if (!sequence_active_q) begin
-      sequence_position = sequence_base;
-    end else if (sequence_reg_q < 8'sd0) begin
-      sequence_position = sequence_base;
-    end else if (sequence_reg_q > $signed({1'b0, sequence_regs})) begin
-      sequence_position = sequence_base + sequence_regs;
-    end else begin
-      sequence_position = sequence_base + 7'(sequence_reg_q);
-    end
-    list_rp = sequence_position;
   end
 
   assign sequence_load = !sequence_active_q && pending_settled_q && !gold_pending_q;
@@ -308,56 +291,244 @@ module bds_assembler (
     end
   end
 
-  // next window
-  logic            next_valid_q;
-  logic [4:0]      next_needed_q;
-  logic [4:0][6:0] next_cce_q;
-  logic [4:0][5:0] next_bank_q;
-  logic [9:0]      next_same_q;
-  logic            next_buffer_q;
-  logic [4:0]      next_skew_q;
-  logic [6:0]      next_low_q;
-  logic [6:0]      next_high_q;
-  logic            next_saturate_q;
-  logic [2:0]      next_row_q;
-  logic            next_first_q;
-  logic            next_read_q;
-  logic            next_last_read_q;
-  logic            next_end_q;
-  logic [2:0]      next_level_q;
-  logic            current_done;
+  // REG ring, list positions base to base + 15 at entry position mod 16
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] WAITING = 2'd1;
+  localparam logic [1:0] FLIGHT = 2'd2;
+  localparam logic [1:0] READ = 2'd3;
 
-  assign window_go = sequence_active_q && (!next_valid_q || current_done) && pass_ready && !(sequence_first_pass_q && busy_q[sequence_row_q]);
+  logic [15:0][1:0]  ring_state_q;
+  logic [15:0][6:0]  ring_position_q;
+  logic [15:0][7:0]  ring_address_q;
+  logic [15:0][2:0]  ring_bank_q;
+  logic [6:0]        base_q;
+  logic [6:0]        base_next;
 
-  logic [4:0][5:0] slot_bank;
+  // list positions enter the ring for the candidate at the head of the fill queue
+  logic [1:0][6:0]   fill_first_q;
+  logic [1:0]        fill_buffer_q;
+  logic [1:0][6:0]   fill_length_q;
+  logic [6:0]        fill_left_q;
+  logic [6:0]        fill_room;
+  logic [6:0]        fill_built;
+  logic [3:0]        fill_take;
+  logic              fill_pop;
+  logic              fill_push;
+
+  always_comb begin
+    fill_room = 7'd16 - (fill_q - base_q);
+    fill_built = list_wp - fill_q;
+    if (fill_count_q == 2'd0) begin
+      fill_take = 4'd0;
+    end else begin
+      fill_take = 4'd8;
+      if (fill_left_q < 7'(fill_take)) begin
+        fill_take = 4'(fill_left_q);
+      end
+      if (fill_room < 7'(fill_take)) begin
+        fill_take = 4'(fill_room);
+      end
+      if (fill_built < 7'(fill_take)) begin
+        fill_take = 4'(fill_built);
+      end
+    end
+    fill_pop = (fill_count_q != 2'd0) && (7'(fill_take) == fill_left_q);
+    fill_push = accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      fill_q <= 7'd0;
+      fill_count_q <= 2'd0;
+    end else begin
+      fill_q <= fill_q + 7'(fill_take);
+      fill_count_q <= fill_count_q + 2'(fill_push) - 2'(fill_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_pop) begin
+      fill_first_q[0] <= fill_first_q[1];
+      fill_buffer_q[0] <= fill_buffer_q[1];
+      fill_length_q[0] <= fill_length_q[1];
+    end
+    if (fill_push) begin
+      if (fill_count_q == 2'd0 || (fill_count_q == 2'd1 && fill_pop)) begin
+        fill_first_q[0] <= cand_first_cce;
+        fill_buffer_q[0] <= cand_buffer;
+        fill_length_q[0] <= 7'd6 << ((cand_level > 3'd4) ? 3'd4 : cand_level);
+      end else begin
+        fill_first_q[1] <= cand_first_cce;
+        fill_buffer_q[1] <= cand_buffer;
+        fill_length_q[1] <= 7'd6 << ((cand_level > 3'd4) ? 3'd4 : cand_level);
+      end
+    end
+    if (fill_push && (fill_count_q == 2'd0 || (fill_count_q == 2'd1 && fill_pop))) begin
+      fill_left_q <= 7'd6 << ((cand_level > 3'd4) ? 3'd4 : cand_level);
+    end else if (fill_pop) begin
+      fill_left_q <= fill_length_q[1];
+    end else begin
+      fill_left_q <= fill_left_q - 7'(fill_take);
+    end
+  end
+
+  // each bank reads the earliest waiting entry of its own from the ring's base on
+  logic [5:0]        pick_valid;
+  logic [5:0][3:0]   pick_entry;
+  logic [5:0][15:0]  pick_mask;
+  logic [5:0][7:0]   pick_address;
+  logic [5:0][3:0]   flight_entry_q;
+  logic [5:0]        capture_q;
+  logic [5:0][3:0]   capture_entry_q;
+  logic [15:0]       granted_now;
+  logic [15:0]       read_now;
+  logic [15:0]       above_base;
+
+  always_comb begin
+    above_base = 16'hFFFF << base_q[3:0];
+    for (int b = 0; b < 6; b++) begin
+      logic [15:0] request;
+      logic [15:0] upper;
+      logic [15:0] chosen;
+      for (int q = 0; q < 16; q++) begin
+        request[q] = (ring_state_q[q] == WAITING) && (ring_bank_q[q] == 3'(b));
+      end
+      upper = request & above_base;
+      chosen = (upper != 16'd0) ? (upper & (~upper + 16'd1)) : (request & (~request + 16'd1));
+      pick_mask[b] = chosen;
+      pick_valid[b] = (request != 16'd0);
+      pick_entry[b] = 4'd0;
+      pick_address[b] = 8'd0;
+      for (int q = 0; q < 16; q++) begin
+        if (chosen[q]) begin
+          pick_entry[b] = pick_entry[b] | 4'(q);
+          pick_address[b] = pick_address[b] | ring_address_q[q];
+        end
+      end
+    end
+    for (int q = 0; q < 16; q++) begin
+      granted_now[q] = 1'b0;
+      read_now[q] = 1'b0;
+      for (int b = 0; b < 6; b++) begin
+        if (rd_en[b] && flight_entry_q[b] == 4'(q)) begin
+          granted_now[q] = granted_now[q] | rd_grant[b];
+        end
+      end
+      read_now[q] = (ring_state_q[q] == READ) || ((ring_state_q[q] == FLIGHT) && granted_now[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      rd_en <= 6'd0;
+      capture_q <= 6'd0;
+      ring_state_q <= {16{EMPTY}};
+      base_q <= 7'd0;
+    end else begin
+      rd_en <= pick_valid;
+      capture_q <= rd_en & rd_grant;
+      base_q <= base_next;
+      for (int q = 0; q < 16; q++) begin
+        if (ring_state_q[q] == FLIGHT) begin
+          ring_state_q[q] <= granted_now[q] ? READ : WAITING;
+        end
+        for (int b = 0; b < 6; b++) begin
+          if (pick_mask[b][q]) begin
+            ring_state_q[q] <= FLIGHT;
+          end
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (4'(i) < fill_take) begin
+          ring_state_q[4'(fill_q[3:0] + 4'(i))] <= WAITING;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 6; b++) begin
+      rd_addr[8*b +: 8] <= pick_address[b];
+    end
+    flight_entry_q <= pick_entry;
+    capture_entry_q <= flight_entry_q;
+    for (int i = 0; i < 8; i++) begin
+      if (4'(i) < fill_take) begin
+        ring_position_q[4'(fill_q[3:0] + 4'(i))] <= fill_q + 7'(i);
+        ring_address_q[4'(fill_q[3:0] + 4'(i))] <= {fill_buffer_q[0], fill_first_q[0] + 7'(list_cce[i])};
+        ring_bank_q[4'(fill_q[3:0] + 4'(i))] <= list_bank[i];
+      end
+    end
+  end
+
+  // next window, waiting until each REG it needs is read
+  logic               next_valid_q;
+  logic [4:0]         next_needed_q;
+  logic [6:0]         next_position_q;
+  logic [4:0]         next_skew_q;
+  logic [6:0]         next_low_q;
+  logic [6:0]         next_high_q;
+  logic               next_saturate_q;
+  logic [2:0]         next_row_q;
+  logic               next_first_q;
+  logic               next_read_q;
+  logic               next_last_read_q;
+  logic               next_end_q;
+  logic [2:0]         next_level_q;
+  logic               next_candidate_q;
+  logic               sequence_candidate_q;
+  logic [4:0]         slot_ready;
+  logic [4:0][3:0]    next_entry;
+  logic               leave;
 
   always_comb begin
     for (int t = 0; t < 5; t++) begin
-      slot_bank[t] = 6'd1 << list_bank[t];
+      next_entry[t] = next_position_q[3:0] + 4'(t);
+      slot_ready[t] = !next_needed_q[t] || (read_now[next_entry[t]] && ring_position_q[next_entry[t]] == next_position_q + 7'(t));
+    end
+    leave = next_valid_q && (slot_ready == 5'h1F);
+  end
+
+  assign window_go = sequence_active_q && (!next_valid_q || leave) && !(sequence_first_pass_q && busy_q[sequence_row_q]);
+
+  // the base is the first REG that a window not yet gone still needs
+  always_comb begin
+    logic [2:0] first_slot;
+    first_slot = 3'd0;
+    for (int t = 4; t >= 0; t--) begin
+      if (next_needed_q[t]) begin
+        first_slot = 3'(t);
+      end
+    end
+    if (next_valid_q && !leave && next_needed_q != 5'd0) begin
+      base_next = next_position_q + 7'(first_slot);
+    end else if (sequence_active_q && !sequence_load) begin
+      base_next = sequence_list_q + 7'(pass_first_slot);
+    end else begin
+      base_next = sequence_base;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       next_valid_q <= 1'b0;
-    end else if (window_go) begin
-      next_valid_q <= 1'b1;
-    end else if (current_done) begin
-      next_valid_q <= 1'b0;
+      sequence_candidate_q <= 1'b0;
+    end else begin
+      if (window_go) begin
+        next_valid_q <= 1'b1;
+      end else if (leave) begin
+        next_valid_q <= 1'b0;
+      end
+      if (sequence_load) begin
+        sequence_candidate_q <= !sequence_candidate_q;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (window_go) begin
       next_needed_q <= pass_needed;
-      for (int t = 0; t < 5; t++) begin
-        next_cce_q[t] <= sequence_first_q + 7'(list_cce[t]);
-        next_bank_q[t] <= slot_bank[t];
-        for (int u = 0; u < t; u++) begin
-          next_same_q[t * (t - 1) / 2 + u] <= (list_bank[t] == list_bank[u]);
-        end
-      end
-      next_buffer_q <= sequence_buffer_q;
+      next_position_q <= sequence_list_q;
       next_skew_q <= sequence_skew_q;
       next_low_q <= pass_low;
       next_high_q <= pass_high;
@@ -368,147 +539,7 @@ module bds_assembler (
       next_last_read_q <= pass_last_read;
       next_end_q <= pass_last;
       next_level_q <= sequence_level_q;
-    end
-  end
-
-  // current window, lowest pending slot of each bank first
-  logic            current_valid_q;
-  logic [4:0]      current_pending_q;
-  logic [4:0][6:0] current_cce_q;
-  logic [4:0][5:0] current_bank_q;
-  logic [9:0]      current_same_q;
-  logic            current_buffer_q;
-  logic [4:0]      current_skew_q;
-  logic [6:0]      current_low_q;
-  logic [6:0]      current_high_q;
-  logic            current_saturate_q;
-  logic [2:0]      current_row_q;
-  logic            current_first_q;
-  logic            current_read_q;
-  logic            current_last_read_q;
-  logic            current_end_q;
-  logic [2:0]      current_level_q;
-  logic            issue_valid_q;
-  logic [5:0]      capture_q;
-  logic [4:0]      granted;
-  logic [4:0]      remaining;
-  logic            take_next;
-
-  function automatic logic [4:0] lowest_of_bank(input logic [4:0] mask, input logic [9:0] same, input int rank);
-    logic [4:0] slots;
-    int         lower;
-    for (int t = 0; t < 5; t++) begin
-      lower = 0;
-      for (int u = 0; u < t; u++) begin
-        if (mask[u] && same[t * (t - 1) / 2 + u]) begin
-          lower = lower + 1;
-        end
-      end
-      slots[t] = mask[t] && (lower == rank);
-    end
-    return slots;
-  endfunction
-
-  // the bank grant only steers the last mux, because the retry and the following read of each bank are decoded from registers
-  logic [4:0]  next_slots;
-  logic [4:0]  first_slots;
-  logic [4:0]  second_slots;
-  logic [4:0]  slot_grant;
-  logic [5:0]  next_enable;
-  logic [5:0]  first_enable;
-  logic [5:0]  second_enable;
-  logic [47:0] next_address;
-  logic [47:0] first_address;
-  logic [47:0] second_address;
-  logic [5:0]  read_enable;
-  logic [47:0] read_address;
-
-  always_comb begin
-    next_slots = lowest_of_bank(next_valid_q ? next_needed_q : 5'd0, next_same_q, 0);
-    first_slots = lowest_of_bank(current_pending_q, current_same_q, 0);
-    second_slots = lowest_of_bank(current_pending_q, current_same_q, 1);
-    next_enable = 6'd0;
-    first_enable = 6'd0;
-    second_enable = 6'd0;
-    next_address = 48'd0;
-    first_address = 48'd0;
-    second_address = 48'd0;
-    for (int t = 0; t < 5; t++) begin
-      for (int b = 0; b < 6; b++) begin
-        if (next_slots[t] && next_bank_q[t][b]) begin
-          next_enable[b] = 1'b1;
-          next_address[8*b +: 8] = next_address[8*b +: 8] | {next_buffer_q, next_cce_q[t]};
-        end
-        if (first_slots[t] && current_bank_q[t][b]) begin
-          first_enable[b] = 1'b1;
-          first_address[8*b +: 8] = first_address[8*b +: 8] | {current_buffer_q, current_cce_q[t]};
-        end
-        if (second_slots[t] && current_bank_q[t][b]) begin
-          second_enable[b] = 1'b1;
-          second_address[8*b +: 8] = second_address[8*b +: 8] | {current_buffer_q, current_cce_q[t]};
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int t = 0; t < 5; t++) begin
-      slot_grant[t] = ((current_bank_q[t] & rd_grant) != 6'd0);
-    end
-    granted = first_slots & slot_grant;
-    remaining = current_pending_q & ~granted;
-    current_done = !current_valid_q || (remaining == 5'd0);
-    take_next = current_done && next_valid_q;
-    for (int b = 0; b < 6; b++) begin
-      if (current_done) begin
-        read_enable[b] = next_enable[b];
-        read_address[8*b +: 8] = next_address[8*b +: 8];
-      end else if (rd_grant[b]) begin
-        read_enable[b] = second_enable[b];
-        read_address[8*b +: 8] = second_address[8*b +: 8];
-      end else begin
-        read_enable[b] = first_enable[b];
-        read_address[8*b +: 8] = first_address[8*b +: 8];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
-      current_valid_q <= 1'b0;
-      issue_valid_q <= 1'b0;
-      rd_en <= 6'd0;
-      capture_q <= 6'd0;
-    end else begin
-      if (current_done) begin
-        current_valid_q <= next_valid_q;
-      end
-      issue_valid_q <= !current_done || next_valid_q;
-      rd_en <= read_enable;
-      capture_q <= rd_en & rd_grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rd_addr <= read_address;
-    if (take_next) begin
-      current_pending_q <= next_needed_q;
-      current_cce_q <= next_cce_q;
-      current_bank_q <= next_bank_q;
-      current_same_q <= next_same_q;
-      current_buffer_q <= next_buffer_q;
-      current_skew_q <= next_skew_q;
-      current_low_q <= next_low_q;
-      current_high_q <= next_high_q;
-      current_saturate_q <= next_saturate_q;
-      current_row_q <= next_row_q;
-      current_first_q <= next_first_q;
-      current_read_q <= next_read_q;
-      current_last_read_q <= next_last_read_q;
-      current_end_q <= next_end_q;
-      current_level_q <= next_level_q;
-    end else begin
-      current_pending_q <= remaining;
+      next_candidate_q <= sequence_candidate_q;
     end
   end
 
@@ -519,8 +550,8 @@ module bds_assembler (
   logic [2:0] reads_level_q;
   logic [7:0] count_q;
   logic       counting_q;
+  logic       count_candidate_q;
   logic       loaded_q;
-  logic       issue_read;
   logic       window_leave;
   logic       final_leave;
   logic       row_wait;
@@ -528,9 +559,8 @@ module bds_assembler (
   logic       loaded_next;
 
   always_comb begin
-    issue_read = issue_valid_q && (rd_en != 6'd0);
-    window_leave = issue_valid_q && (remaining == 5'd0) && current_read_q;
-    final_leave = window_leave && current_last_read_q;
+    window_leave = leave && next_read_q;
+    final_leave = window_leave && next_last_read_q;
     if (!counting_q) begin
       count_next = 8'd1;
     end else if (count_q != 8'd255) begin
@@ -538,9 +568,9 @@ module bds_assembler (
     end else begin
       count_next = count_q;
     end
-    // a denied read, or a first pass held by a row still on the bus, marks the count as disturbed
-    row_wait = counting_q && sequence_active_q && sequence_first_pass_q && busy_q[sequence_row_q];
-    loaded_next = loaded_q || (issue_read && ((rd_en & ~rd_grant) != 6'd0)) || row_wait;
+    // a denied read, or a first pass of the same candidate held by a row still on the bus, marks the count as disturbed
+    row_wait = counting_q && sequence_active_q && sequence_first_pass_q && busy_q[sequence_row_q] && (sequence_candidate_q == count_candidate_q);
+    loaded_next = loaded_q || ((rd_en & ~rd_grant) != 6'd0) || row_wait;
   end
 
   always_ff @(posedge clk) begin
@@ -555,8 +585,9 @@ module bds_assembler (
         counting_q <= 1'b0;
         loaded_q <= 1'b0;
       end else begin
-        if (window_leave) begin
+        if (window_leave && !counting_q) begin
           counting_q <= 1'b1;
+          count_candidate_q <= next_candidate_q;
         end
         loaded_q <= loaded_next;
       end
@@ -570,7 +601,7 @@ module bds_assembler (
     if (final_leave) begin
       reads_count_q <= count_next;
       reads_loaded_q <= loaded_next;
-      reads_level_q <= current_level_q;
+      reads_level_q <= next_level_q;
     end
   end
 
@@ -579,11 +610,10 @@ module bds_assembler (
   assign reads_loaded = reads_loaded_q;
   assign reads_level = reads_level_q;
 
-  // pass pipeline after the issue
+  // pass pipeline after the window leaves; its REGs are in the ring two cycles later
   logic            stage2_valid_q;
-  logic            stage2_complete_q;
   logic [4:0]      stage2_load_q;
-  logic [4:0][5:0] stage2_bank_q;
+  logic [6:0]      stage2_position_q;
   logic [4:0]      stage2_skew_q;
   logic [6:0]      stage2_low_q;
   logic [6:0]      stage2_high_q;
@@ -595,7 +625,7 @@ module bds_assembler (
   logic            stage2_end_q;
   logic            stage3_complete_q;
   logic [4:0]      stage3_load_q;
-  logic [4:0][5:0] stage3_select_q;
+  logic [4:0][15:0] stage3_select_q;
   logic [17:0]     stage3_skew_q;
   logic [6:0]      stage3_low_q;
   logic [6:0]      stage3_high_q;
@@ -629,9 +659,9 @@ module bds_assembler (
       stage4_valid_q <= 1'b0;
       stage5_valid_q <= 1'b0;
     end else begin
-      stage2_valid_q <= issue_valid_q;
-      stage2_load_q <= granted;
-      stage3_complete_q <= stage2_valid_q && stage2_complete_q;
+      stage2_valid_q <= leave;
+      stage2_load_q <= leave ? next_needed_q : 5'd0;
+      stage3_complete_q <= stage2_valid_q;
       stage3_load_q <= stage2_load_q;
       stage4_valid_q <= stage3_complete_q;
       stage5_valid_q <= stage4_valid_q;
@@ -639,18 +669,21 @@ module bds_assembler (
   end
 
   always_ff @(posedge clk) begin
-    stage2_complete_q <= (remaining == 5'd0);
-    stage2_bank_q <= current_bank_q;
-    stage2_skew_q <= current_skew_q;
-    stage2_low_q <= current_low_q;
-    stage2_high_q <= current_high_q;
-    stage2_saturate_q <= current_saturate_q;
-    stage2_row_q <= current_row_q;
-    stage2_first_q <= current_first_q;
-    stage2_read_q <= current_read_q;
-    stage2_last_read_q <= current_last_read_q;
-    stage2_end_q <= current_end_q;
-    stage3_select_q <= stage2_bank_q;
+    if (leave) begin
+      stage2_position_q <= next_position_q;
+      stage2_skew_q <= next_skew_q;
+      stage2_low_q <= next_low_q;
+      stage2_high_q <= next_high_q;
+      stage2_saturate_q <= next_saturate_q;
+      stage2_row_q <= next_row_q;
+      stage2_first_q <= next_first_q;
+      stage2_read_q <= next_read_q;
+      stage2_last_read_q <= next_last_read_q;
+      stage2_end_q <= next_end_q;
+    end
+    for (int t = 0; t < 5; t++) begin
+      stage3_select_q[t] <= 16'd1 << (stage2_position_q[3:0] + 4'(t));
+    end
     stage3_skew_q <= 18'd1 << stage2_skew_q;
     stage3_low_q <= stage2_low_q;
     stage3_high_q <= stage2_high_q;
@@ -678,25 +711,49 @@ module bds_assembler (
     end
   end
 
-  // bank registers at the sram outputs
-  logic [5:0]   bank_clk;
-  logic [107:0] bank_llrs [6];
+  // ring data, captured from the bank read one cycle after its grant
+  logic [15:0]        ring_clk;
+  logic [15:0][107:0] ring_data;
+  logic [4:0][107:0]  slot_data;
 
-  for (genvar b = 0; b < 6; b++) begin : gen_bank
-    logic [107:0] bank_q;
+  for (genvar q = 0; q < 16; q++) begin : gen_ring
+    logic [107:0] data_q;
+    logic         capture;
+    logic [107:0] capture_data;
+
+    always_comb begin
+      capture = 1'b0;
+      capture_data = '0;
+      for (int b = 0; b < 6; b++) begin
+        if (capture_q[b] && capture_entry_q[b] == 4'(q)) begin
+          capture = 1'b1;
+          capture_data = capture_data | rd_data[128*b +: 108];
+        end
+      end
+    end
 
     bds_clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture_q[b]),
+      .enable      (capture),
       .test_enable (scan_en),
-      .gated_clk   (bank_clk[b])
+      .gated_clk   (ring_clk[q])
     );
 
-    always_ff @(posedge bank_clk[b]) begin
-      bank_q <= rd_data[128*b +: 108];
+    always_ff @(posedge ring_clk[q]) begin
+      data_q <= capture_data;
     end
 
-    assign bank_llrs[b] = bank_q;
+    assign ring_data[q] = data_q;
+  end
+
+  // the five REGs of the window in list order
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      slot_data[t] = '0;
+      for (int q = 0; q < 16; q++) begin
+        slot_data[t] = slot_data[t] | (ring_data[q] & {108{stage3_select_q[t][q]}});
+      end
+    end
   end
 
   // gold sequence, loaded for a candidate once the previous one has used its last block
@@ -961,15 +1018,9 @@ module bds_assembler (
   for (genvar i = 0; i < 64; i++) begin : gen_lane
     localparam int EXTRA = (i + 17 > 80) ? 80 : i + 17;
 
-    logic [35:0]  read_banks;
-    logic [35:0]  read_extra_banks;
     logic [107:0] align_window;
 
     always_comb begin
-      for (int b = 0; b < 6; b++) begin
-        read_banks[6*b +: 6] = bank_llrs[b][6*(i % 18) +: 6];
-        read_extra_banks[6*b +: 6] = bank_llrs[b][6*(EXTRA % 18) +: 6];
-      end
       for (int j = 0; j < 18; j++) begin
         align_window[6*j +: 6] = (i + j <= 80) ? window[(i + j <= 80) ? i + j : 80] : 6'd0;
       end
@@ -984,10 +1035,8 @@ module bds_assembler (
       .align_clk         (align_clk),
       .acc_clk           (acc_clk),
       .header_clk        (header_clk),
-      .read_banks        (read_banks),
-      .read_select       (stage3_select_q[i / 18]),
-      .read_extra_banks  (read_extra_banks),
-      .read_extra_select (stage3_select_q[EXTRA / 18]),
+      .read_llr          (slot_data[i / 18][6*(i % 18) +: 6]),
+      .read_extra_llr    (slot_data[EXTRA / 18][6*(EXTRA % 18) +: 6]),
       .read_entry        (entry[i]),
       .read_extra_entry  (extra_entry[i]),
       .align_window      (align_window),

@@ -7,10 +7,8 @@ module bds_lane #(
   input  logic         align_clk,
   input  logic [7:0]   acc_clk,
   input  logic         header_clk,
-  input  logic [35:0]  read_banks,
-  input  logic [5:0]   read_select,
-  input  logic [35:0]  read_extra_banks,
-  input  logic [5:0]   read_extra_select,
+  input  logic [5:0]   read_llr,
+  input  logic [5:0]   read_extra_llr,
   output logic [5:0]   read_entry,
   output logic [5:0]   read_extra_entry,
   input  logic [107:0] align_window,
@@ -37,7 +35,6 @@ module bds_lane #(
   logic [7:0] out_q;
   logic [7:0] skid_q;
   logic [7:0] acc_rows [8];
-  logic [5:0] read_next;
   logic [5:0] llr;
   logic [7:0] value;
   logic [7:0] descrambled;
@@ -49,16 +46,9 @@ module bds_lane #(
   logic [7:0] header_data;
   logic [7:0] beat;
 
-  // bank rotation into entry LANE
-  always_comb begin
-    read_next = '0;
-    for (int b = 0; b < 6; b++) begin
-      read_next = read_next | (read_banks[6*b +: 6] & {6{read_select[b]}});
-    end
-  end
-
+  // entry LANE of the window
   always_ff @(posedge read_clk) begin
-    read_q <= read_next;
+    read_q <= read_llr;
   end
 
   assign read_entry = read_q;
@@ -66,17 +56,9 @@ module bds_lane #(
   // entry LANE+17 in lanes 47 to 63
   if (LANE >= 47) begin : gen_extra
     logic [5:0] read_extra_q;
-    logic [5:0] read_extra_next;
-
-    always_comb begin
-      read_extra_next = '0;
-      for (int b = 0; b < 6; b++) begin
-        read_extra_next = read_extra_next | (read_extra_banks[6*b +: 6] & {6{read_extra_select[b]}});
-      end
-    end
 
     always_ff @(posedge read_extra_clk) begin
-      read_extra_q <= read_extra_next;
+      read_extra_q <= read_extra_llr;
     end
 
     assign read_extra_entry = read_extra_q;

@@ -15,8 +15,8 @@ module bds_reg_order (
   output logic [6:0]      list_wp,
   input  logic [6:0]      list_rp,
   input  logic [6:0]      list_addr,
-  output logic [4:0][3:0] list_cce,
-  output logic [4:0][2:0] list_bank
+  output logic [7:0][3:0] list_cce,
+  output logic [7:0][2:0] list_bank
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -513,7 +513,7 @@ module bds_reg_order (
     end
   end
 
-  // list read, five consecutive entries
+  // list read, eight consecutive entries
   logic [6:0] read_word [8];
 
   always_comb begin
@@ -524,7 +524,7 @@ module bds_reg_order (
       entry = list_addr[5:0] + 6'(position);
       read_word[b] = list_q[b][entry[5:3]];
     end
-    for (int t = 0; t < 5; t++) begin
+    for (int t = 0; t < 8; t++) begin
       logic [2:0] bank;
       bank = list_addr[2:0] + 3'(t);
       list_cce[t] = read_word[bank][6:3];
