@@ -278,9 +278,9 @@ Global registers
    * - 0x00E
      - ``L16_READS``
      - R, write clears
-     - 7:0 largest read-cycle count of a level-16 candidate that saw no
-       demapper write, 15:8 largest read-cycle count of any level-16
-       candidate; each count saturates at 255
+     - 7:0 largest read-cycle count of an undisturbed level-16 candidate,
+       15:8 largest read-cycle count of any level-16 candidate; each count
+       saturates at 255
 
 Counters saturate at 0xFFFF. A write of any value to a counter clears it.
 
@@ -399,11 +399,13 @@ is armed.
    sent candidate awaits its result. Release clears the arm bit and frees the
    buffer, and counts ``CNT_OCCASIONS``.
 
-The read cycles of a candidate are counted as in the read-cycle table of
-the specification: the received LLRs are read 64 consecutive positions at a
-time, a window spans at most five REGs, and it takes as many cycles as the
-largest number of its REGs that share one bank, plus one for each cycle in
-which a demapper write took a bank that it still needed.
+The read cycles of a candidate run from the cycle in which its first window
+leaves the read stage to the cycle in which its last window does, both
+counted, as defined in the specification's row assembler section. A window
+leaves in the cycle in which the last of its REGs is read. A count is
+disturbed when a demapper write takes a bank that a window still needs, or
+when a first pass into a row waits for that row of the previous candidate to
+leave the row bus. ``L16_READS`` keeps the undisturbed and all counts apart.
 
 Decoder choice
 ~~~~~~~~~~~~~~

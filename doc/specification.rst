@@ -88,13 +88,15 @@ steps. None of them is constrained as a multicycle path.
      - control
    * - ``bds_reg_order``
      - each candidate's REG list in the order of 3GPP TS 38.211, clause
-       7.3.2.5, built while the previous candidate is read
+       7.3.2.5, up to six entries a cycle, built while the previous
+       candidate is read
      - window band
    * - ``bds_gold``
      - Gold sequence of 3GPP TS 38.211, clause 5.2.1, 64 bits a cycle
      - window band
    * - ``bds_assembler``
-     - window addresses, bank registers, read window, header and row output
+     - read-ahead ring of 16 REGs with its bank reads, windows, read window,
+       header and row output
      - channels, window band
    * - ``bds_lane``
      - one lane of read, align, accumulate and output registers
@@ -193,7 +195,7 @@ against their mean remains.
    * - register to register
      - (1017.2 - 30 - 30 - 30) / 1.05 - 80
      - about 800 ps
-   * - SRAM read data to bank register
+   * - SRAM read data to ring entry
      - (1017.2 - 30 - 30 - 30 - 1.1 x 218) / 1.05
      - about 650 ps
    * - register to SRAM input
@@ -292,12 +294,30 @@ descrambling.
 The e order is the order in which 3GPP TS 38.211, clause 7.3.2.5, maps the
 candidate onto its REGs, frequency first across all its CCEs and then by
 symbol. ``bds_reg_order`` lists the candidate's 6L REGs in that order, as CCE
-and bank, from the CORESET's duration and CCE-to-REG mapping. A window of 64
-LLRs that starts at any of the 18 offsets in a REG spans at most
-ceil((17 + 64) / 18) = 5 consecutive REGs of the list, and needs at most 81
-of their LLRs. When those REGs need one bank more than once, the window is
-read again until every REG has come, so it takes as many read cycles as the
-most REGs that it needs from one bank.
+and bank, from the CORESET's duration and CCE-to-REG mapping. Each cycle it
+writes a group of bundles of one interleaver run in one symbol, at most six
+list entries, into a list of 64 entries. A window of 64 LLRs that starts at
+any of the 18 offsets in a REG spans at most ceil((17 + 64) / 18) = 5
+consecutive REGs of the list, and needs at most 81 of their LLRs.
+
+The REGs reach the read stage through a read-ahead ring of 16 entries, which
+holds list positions p to p + 15 at entry position mod 16. Its base p is the
+first REG that the waiting window needs. Up to eight list positions a cycle
+enter the ring once the list builder has written them, and each bank picks,
+every cycle, its earliest waiting entry from the base on and reads it in the
+next cycle. A demapper write to that bank in the read cycle wins, and the
+entry waits to be picked again. The waiting window leaves in the cycle in
+which the last of its REGs is read, and the next window waits from the
+following cycle, so at most one window leaves a cycle. Each bank holds
+exactly 16 of a level-16 candidate's 96 REGs, so the banks have ample
+bandwidth and only the list order can hold a window back. The read data of a
+bank are captured into the ring entry one cycle after the read, and the read
+stage loads the window's five REGs from the ring two cycles after the window
+leaves. An entry is given a new list position only after every window that
+needs its old one has left, and a read into it lands at least three cycles
+later, after that load. The ring runs on into the next candidate's list as
+soon as it is built, so that candidate's first REGs are read while the
+previous candidate's last windows go out.
 
 .. list-table:: Assembler stages
    :header-rows: 1
@@ -309,9 +329,10 @@ most REGs that it needs from one bank.
    * - address
      - window start, REG list entries, six bank addresses and enables
      - channels beside the SRAM pins
-   * - bank
-     - 6 x 108 bits captured from ``rd_out``
-     - channels, beside each SRAM's read data pins
+   * - ring
+     - 16 x 108 bits captured from ``rd_out``, with their list positions,
+       addresses and states
+     - window band, in clusters by LLR index over the middle of the lanes
    * - read
      - 81 LLRs of the window in list order, entry k in lane k's column and
        entries 64 to 80 in the columns of lanes 47 to 63
@@ -335,33 +356,36 @@ The accumulate is a one-cycle loop. The row select, the 8-bit add and the
 saturation close in one cycle, and the first pass into a row loads instead of
 adding. Rows leave in order once their last pass is done.
 
+The read cycles of a candidate run from the cycle in which its first window
+leaves the read stage to the cycle in which its last one does, both counted.
 A level-16 candidate has E = 108 x 16 = 1728 and N = 512 (n_max 9), so it is
 repeated, and its windows start at s = 0, 64, 128 and so on up to 1664. That
-is 1728 / 64 = 27 windows. In a 1-symbol CORESET with bundles of 6, each CCE
-is one bundle of six REGs adjacent in frequency, numbered in banks 0 to 5 by
-rank, whether the CCEs are interleaved or not. The candidate's REG list is
-then banks 0, 1, 2, 3, 4, 5, 0, 1 and so on, and any five consecutive entries
-lie in five different banks. Every window is therefore one read cycle, and
-the candidate takes exactly 27. Other CORESET types can need a bank twice in
-some windows. Their counts are tabulated below from the reference model, and
-a level-16 count above 27 is a listed miss of the throughput figure (15 of the
-21 types, at most 36 cycles). The remaining extra cycles fall where the list
-jumps from one interleaver row to the next or from one symbol to the next,
-and the bank offset at such a jump depends on the level, R and the shift. A
-numbering looked up per CORESET could take these into account, and is not
-built.
+is 1728 / 64 = 27 windows, so 27 read cycles are the fewest possible. A count
+is disturbed when a demapper write takes a bank that the ring was reading, or
+when a first pass of the candidate waits for a row of the previous candidate
+that is still on the row bus. ``L16_READS`` keeps the largest undisturbed and
+the largest of all counts.
 
-Demapper writes stretch these counts. A 64-LLR window needs four or five of
-the six banks, and each write can repeat at most one window read, so a
-candidate takes at most its count without writes plus the writes made during its
-reads. With the demapper writing one beat a cycle into the other buffer, each
-CCE's REGs in bank order, a level-16 candidate in a 1-symbol CORESET with
-bundles of 6 takes about 95 cycles instead of 27. The occasion in the other
+The reference model counts the ring cycle by cycle, with the list builder's
+write cycles, and gives the RTL's count exactly in every bench occasion that
+checks it. With 16 entries a level-16 candidate takes 27 read cycles in 16 of
+the 21 CORESET types and 28 in five (2 symbols with bundles of 2, and 3
+symbols with bundles of 3 and R = 2 or 3). In those five the list builder
+writes the candidate's first run alone, so the second window waits a cycle
+for its last REG. That is a listed miss of the throughput figure. A reader
+that took one window at a time, and read a window again where two of its
+REGs shared a bank, needed up to 36. The ring size was chosen from the model:
+14 entries give 28 and 43 with the demapper streaming, 16 give 28 and 35.
+
+Demapper writes stretch these counts. With the demapper writing one beat a
+cycle into the other buffer, through the six banks in turn, a level-16
+candidate takes up to 35 read cycles in the model. The occasion in the other
 buffer has at most 768 beats, which bounds the stretch.
 
 The read-cycle table below is generated by the reference model. It gives the
 worst count of one candidate at every level, with no demapper write, for each
-duration and CCE-to-REG mapping.
+duration and CCE-to-REG mapping, and the level-16 count with the demapper
+streaming.
 
 .. include:: read_cycles.rst
 

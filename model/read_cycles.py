@@ -141,10 +141,10 @@ which the ring replaced. A level-16 count above {TARGET} is marked as a miss."""
 ---------
 
 The ring holds the REGs of the list from the first one that the waiting window
-needs. A REG takes three cycles from the bank's pick to the cycle in which a
-window that holds it can leave, and its data reach the read stage two cycles
-after that, so the ring must reach well beyond the five REGs of one window. The
-table gives the worst level-16 count over the {sum(1 for _ in all_mappings())} mappings for
+needs. A list position enters the ring in the cycle after the base allows it, a
+bank picks it in the next cycle and reads it in the one after, so the ring must
+reach about three windows beyond the five REGs of the waiting one. The table
+gives the worst level-16 count over the {sum(1 for _ in all_mappings())} mappings for
 several ring sizes, idle and loaded as above. The RTL has 16.""")
     print()
     print(".. list-table::")
