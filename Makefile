@@ -157,9 +157,29 @@ check-cells: $(RESULTS_DIR)/6_final.odb
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	$(LAYOUT_RUN) flow/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
+# the hand-off views as a parent level reads them: pins and outline against the
+# routed DEF, each corner's timing model against the block's own timing
+CHECK_VIEWS_DIR ?= $(RESULTS_DIR)/check_views
+
+check-views: views
+	@mkdir -p $(LOG_DIR)
+	python3 flow/check_views.py --work $(CHECK_VIEWS_DIR) 2>&1 | tee $(LOG_DIR)/check_views.log
+
+# the views check must fail on each planted fault, at the fault
+VIEW_FAULTS = pin arc
+
+check-views-faults: views
+	@mkdir -p $(LOG_DIR)
+	@for fault in $(VIEW_FAULTS); do \
+	  if CHECK_FAULT=$$fault python3 flow/check_views.py --work $(CHECK_VIEWS_DIR) > $(LOG_DIR)/check_views_$$fault.log 2>&1; then \
+	    echo "views check passed with fault $$fault"; exit 1; \
+	  fi; \
+	  grep -m1 '^check_views: fault caught' $(LOG_DIR)/check_views_$$fault.log || { echo "views check missed fault $$fault"; exit 1; }; \
+	done
+
 # sign-off: the whole command, then the project's own scripts, every one run and counted
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
-SIGNOFF_STEPS = signoff-run check-floorplan check-lanes check-clocks check-cells scan-check x-check
+SIGNOFF_STEPS = signoff-run check-floorplan check-lanes check-clocks check-cells check-views scan-check x-check
 
 signoff: gds views
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
