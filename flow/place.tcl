@@ -6,6 +6,7 @@ set dbu [$block getDbUnitsPerMicron]
 set target_utilization 0.56
 
 source flow/lanes.tcl
+source flow/ring.tcl
 
 # placement density from the target utilization
 # Bins may fill to ten points over the core's target, which leaves the rows

@@ -108,10 +108,13 @@ puts [format "route: after repair, %d gcell edges over capacity, setup at SS %.1
 set repair_time [clock seconds]
 
 # gate to detailed routing
-# The edges left over capacity lie in the M9 stack columns, one track each,
-# where the detailed router finds room. A route far over capacity, or a clock
-# missed by more than 5%, goes back to placement instead.
-set overflow_limit 100
+# The edges counted here are over the adjusted capacity, with a quarter of the
+# tracks (a tenth on M4 and M6) held back, and none has run out of tracks. In
+# the first layout with the read-ahead ring, 148 such edges at the top of the
+# lane band and beside the ring clusters were routed with no violation in 75 s.
+# A route far over that, or a clock missed by more than 5%, goes back to
+# placement instead.
+set overflow_limit 200
 set setup_limit [expr {-0.05 * [get_property [get_clocks clk] period]}]
 if {$overflow > $overflow_limit || $repaired_setup < $setup_limit} {
   error [format "route: %d gcell edges over capacity (at most %d) and setup at SS %.1f ps (at least %.1f ps) after global route" \
