@@ -265,3 +265,82 @@ read the right LLRs in 96 cycles), and the design was fixed at the cause.
        bit-exact and read cycles against the model, the model's tests of the
        numbering (six banks per CCE for every legal N_CCE), and the
        read-cycle table of the specification
+
+Read-ahead review
+=================
+
+The read-ahead ring and the list builder's groups changed the architecture of
+the row assembler, so a reviewer who had no part in them read the requirements
+and the changed sections of the specification and the interface, and looked
+for failing cases. The reviewer traced the RTL and the model, and ran the
+bench with cases of its own (all 21 CORESET types with random shifts, levels 1
+to 16 in every order, ``rb_ready`` from 5% to 100% and the demapper at 30% to
+100%). Four findings came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - A1, a bench built locally in the RTL simulator with the project's
+       gate-level model of the clock-gate cell (tests/cells) misses some
+       gated edges, and reports wrong rows and orderings for a design that
+       is right (five of the reviewer's ten stress cases). That model waits
+       on its inputs and compares with ``===`` for the four-state gate-level
+       checks, and the RTL simulator does not always wake it on a falling
+       clock.
+     - serious for verification
+     - None in the design. The sign-off command's bench builds its cell
+       models from the kit's Liberty files as latches and is not affected.
+       The five cases pass in the RTL simulator with those models. The
+       project's own model serves the four-state gate-level checks, which
+       run in the four-state simulator.
+     - the sign-off bench; the five cases rerun with the Liberty-built
+       models at commit d36a36e
+   * - A2, the interface said that a read refused by a demapper write is
+       repeated in the next cycle. The ring reads that REG again two cycles
+       later at the earliest, and the bank may read a later REG first.
+     - minor
+     - The interface's beat handling and collision table now say so.
+     - ``+test=workload`` and ``+test=stalls``, which stream beats during
+       reads and check every row
+   * - A3, the interface said that a count is disturbed when a write takes a
+       bank that a window still needs. The RTL marks it on any refused ring
+       read from the end of the previous count, also for the next
+       candidate's reads, so it marks more counts than the text. No
+       disturbed count can be reported as undisturbed.
+     - minor
+     - The interface now states the RTL's rule.
+     - ``+test=workload``, whose loaded section is disturbed and whose quiet
+       section is checked exactly
+   * - A4, the read-cycle count leaves out the gap between candidates.
+       Between back-to-back level-16 candidates the first window of the next
+       leaves at least 7 cycles after the last of the previous one, because
+       its first pass into row 0 waits for the previous row 0 to leave the
+       accumulators and its list is written only after the previous list. The
+       specification claimed that the next candidate's first REGs are read
+       while the previous candidate's last windows go out, which did not
+       happen for level-16 pairs.
+     - minor
+     - The specification states the gap and the period of about 34 cycles,
+       and no longer makes the claim. The decoders take far longer than 34
+       cycles for a candidate of N 512.
+     - the reviewer's traces; listed in the README as open
+
+The reviewer also worked these cases through without a failure: an entry is
+refilled only after the window that needs its old position has been loaded
+(a window that leaves in cycle L is loaded at L + 2, and the earliest refill
+lands at L + 5); a write that wins over a look-ahead read sends the entry back
+to waiting, and no window leaves without it; no bank can be starved, since
+each picks its earliest waiting entry from the base; a puncturing first window
+that starts before its list, and a partial last window; windows of two
+candidates with different buffers and first CCEs, each entry taking its
+address when it enters the ring; a level-1 candidate after a level-16 one and
+the reverse; an abort or a ``clk`` reset with reads in flight, which clear the
+read enables, the captures and the ring states; back-pressure on the row bus;
+and the model's table, which regenerates to the same file. A found-DCI abort
+during level-16 reads and ``clk`` resets other than those of ``+test=resets``
+were not tried.

@@ -198,9 +198,10 @@ Beat handling
 * The first beat to a CCE of a buffer loads its quality sum, and later beats
   to the same CCE add to it, saturating at 2047.
 * A beat for a free buffer is written to the CCE store in the cycle after it
-  leaves the input buffer. The write takes the bank's SRAM port, and a read of
-  the same bank in that cycle is repeated in the next cycle (demapper writes
-  win).
+  leaves the input buffer. The write takes the bank's SRAM port, and a ring
+  read of the same bank in that cycle is refused (demapper writes win). The
+  REG is read again two cycles later at the earliest, and the bank may read a
+  later REG in between.
 
 Register port
 -------------
@@ -403,9 +404,11 @@ The read cycles of a candidate run from the cycle in which its first window
 leaves the read stage to the cycle in which its last window does, both
 counted, as defined in the specification's row assembler section. A window
 leaves in the cycle in which the last of its REGs is read. A count is
-disturbed when a demapper write takes a bank that a window still needs, or
-when a first pass into a row waits for that row of the previous candidate to
-leave the row bus. ``L16_READS`` keeps the undisturbed and all counts apart.
+disturbed when a demapper write refuses any ring read between the end of the
+previous count and the end of this one, whatever candidate the read was for,
+or when a first pass of the counted candidate into a row waits for that row of
+the previous candidate to leave the row bus. ``L16_READS`` keeps the
+undisturbed and all counts apart.
 
 Decoder choice
 ~~~~~~~~~~~~~~
@@ -578,8 +581,9 @@ Ordering and collisions
 
    * - Case
      - Outcome
-   * - demapper write and window read of the same bank in one cycle
-     - the write is done, the read is repeated in the next cycle
+   * - demapper write and ring read of the same bank in one cycle
+     - the write is done, the read is refused and the REG read again two
+       cycles later at the earliest
    * - both result ports valid in one cycle
      - both are applied together; the order is free
    * - register write to an armed set

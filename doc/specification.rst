@@ -315,9 +315,11 @@ bank are captured into the ring entry one cycle after the read, and the read
 stage loads the window's five REGs from the ring two cycles after the window
 leaves. An entry is given a new list position only after every window that
 needs its old one has left, and a read into it lands at least three cycles
-later, after that load. The ring runs on into the next candidate's list as
-soon as it is built, so that candidate's first REGs are read while the
-previous candidate's last windows go out.
+later, after that load. The ring runs on into the next candidate's list once
+the list builder has written it. The list builder starts a candidate only
+after the previous one's list is complete, and the list holds 64 entries, so
+after a level-16 candidate the next list is written while its last windows go
+out and its first REGs are read only after them.
 
 .. list-table:: Assembler stages
    :header-rows: 1
@@ -360,11 +362,16 @@ The read cycles of a candidate run from the cycle in which its first window
 leaves the read stage to the cycle in which its last one does, both counted.
 A level-16 candidate has E = 108 x 16 = 1728 and N = 512 (n_max 9), so it is
 repeated, and its windows start at s = 0, 64, 128 and so on up to 1664. That
-is 1728 / 64 = 27 windows, so 27 read cycles are the fewest possible. A count
-is disturbed when a demapper write takes a bank that the ring was reading, or
-when a first pass of the candidate waits for a row of the previous candidate
-that is still on the row bus. ``L16_READS`` keeps the largest undisturbed and
-the largest of all counts.
+is 1728 / 64 = 27 windows, so 27 read cycles are the fewest possible. The
+count leaves out the gap between candidates. The first pass of a candidate into
+a row waits until the previous candidate's row has been accumulated and pushed
+out, and its first REGs wait for its list, so back-to-back level-16 candidates
+leave their first windows at least 7 cycles after the previous last window,
+about 34 cycles apart, with the decoders always ready. A count is disturbed when a
+demapper write refuses a ring read between the end of the previous count and
+the end of this one, or when a first pass of the candidate waits for a row of
+the previous candidate that is still on the row bus. ``L16_READS`` keeps the
+largest undisturbed and the largest of all counts.
 
 The reference model counts the ring cycle by cycle, with the list builder's
 write cycles, and gives the RTL's count exactly in every bench occasion that
