@@ -177,6 +177,10 @@ check-views-faults: views
 	  grep -m1 '^check_views: fault caught' $(LOG_DIR)/check_views_$$fault.log || { echo "views check missed fault $$fault"; exit 1; }; \
 	done
 
+# pin and supply tables of the integration notes, from the routed DEF
+integration-tables: $(RESULTS_DIR)/6_final.def
+	python3 flow/pin_table.py $< doc/integration.rst
+
 # sign-off: the whole command, then the project's own scripts, every one run and counted
 SIGNOFF_OUT = build/signoff/$(DESIGN_NAME)
 SIGNOFF_STEPS = signoff-run check-floorplan check-lanes check-clocks check-cells check-views scan-check x-check
