@@ -61,14 +61,16 @@ def mapping_cycles(coreset):
 
 
 def worst_level16(coreset):
-    """Worst level-16 count of the RTL's reader and its first CCE and shift, lowest on ties."""
+    """Worst level-16 count of the RTL's reader and its first CCE and shift. Among equal counts
+    the candidate whose windows need a bank twice most often is taken, so that the bench reads the
+    lists that lean hardest on the ring; the lowest shift and first CCE break remaining ties."""
     windows = read_windows(1728, 512, 0)
-    best = (-1, 0, 0)
+    best = (-1, -1, 0, 0)
     for shift, first, banks, built in level16_lists(coreset):
-        cycles = read_cycles(banks, windows, built=built)
-        if cycles > best[0]:
-            best = (cycles, first, shift)
-    return best
+        key = (read_cycles(banks, windows, built=built), window_reader(banks, windows))
+        if key > best[:2]:
+            best = key + (first, shift)
+    return best[0], best[2], best[3]
 
 
 def window_reader_worst(coreset):

@@ -62,9 +62,10 @@ def coreset_order(coreset):
 
 def build_cycles(coreset, level, first_cce):
     """Cycle, counted from the first, in which the list builder writes each entry of the
-    candidate's REG list. Each cycle it writes a group of bundles of one run in one symbol: at
-    most 6 / w bundles of w REGs a symbol, and never past the end of the run, where a run is a
-    stretch of bundles with the same interleaver row at consecutive frequency positions."""
+    candidate's REG list. Each cycle it writes a group of at most 6 / w bundles of w REGs a symbol
+    in one symbol, where a run is a stretch of bundles with the same interleaver row at consecutive
+    frequency positions. A group that reaches the end of its run goes on into the next run of the
+    symbol, and never into a third."""
     bundle = coreset.bundle if coreset.interleaved else 6
     per_cce = 6 // bundle
     width = bundle // coreset.duration
@@ -83,11 +84,20 @@ def build_cycles(coreset, level, first_cce):
         previous = (position, row)
     cycles = []
     cycle = 0
-    for _ in range(coreset.duration):
-        for run in runs:
-            while run > 0:
-                taken = min(group, run)
-                cycles += [cycle] * (taken * width)
-                run -= taken
-                cycle += 1
+    for symbol in range(coreset.duration):
+        left = list(runs)
+        index = 0
+        while index < len(left):
+            taken = min(group, left[index])
+            left[index] -= taken
+            if left[index] == 0:
+                index += 1
+                if index < len(left) and taken < group:
+                    more = min(group - taken, left[index])
+                    left[index] -= more
+                    taken += more
+                    if left[index] == 0:
+                        index += 1
+            cycles += [cycle] * (taken * width)
+            cycle += 1
     return cycles

@@ -1,4 +1,4 @@
-from bds_model import Coreset, build_cycles, reg_bank, reg_list
+from bds_model import Coreset, build_cycles, read_cycles, read_windows, reg_bank, reg_list
 
 
 def test_design_review_interleaver():
@@ -69,14 +69,32 @@ def test_every_cce_has_six_banks():
 
 def test_build_cycles_follow_runs():
     # 3 symbols, bundles of 3 (one REG a symbol), R = 6, shift 39: the candidate at CCE 64 has
-    # runs of 1, 5, 5, 5, 6, 6 and 4 bundles in frequency order, and the builder writes up to six
-    # bundles of one run a cycle, the same runs again in each symbol
+    # runs of 1, 5, 5, 5, 6, 6 and 4 bundles in frequency order. Each group fills up to six
+    # bundles from the rest of one run and the head of the next, so every symbol takes 1 + 5,
+    # 5 + 1, 4 + 2, 4 + 2, 4 + 2 and 2
     coreset = Coreset(96, 0, 3, 0, True, 3, 6, 39)
     cycles = build_cycles(coreset, 16, 64)
     assert len(cycles) == 96
-    assert [cycles.count(c) for c in range(7)] == [1, 5, 5, 5, 6, 6, 4]
-    assert cycles[32] == 7 and cycles[-1] == 20
+    assert [cycles.count(c) for c in range(18)] == [6, 6, 6, 6, 6, 2] * 3
+    assert cycles[32] == 6 and cycles[64] == 12 and cycles[-1] == 17
     # a non-interleaved 1-symbol CORESET writes one CCE of six REGs a cycle
     assert build_cycles(Coreset(96, 0, 1, 0, False), 16, 0) == [c for c in range(16) for _ in range(6)]
     # 2 symbols, bundles of 6: three REGs a symbol, two bundles a cycle
     assert build_cycles(Coreset(96, 0, 2, 0, False), 4, 8) == [0] * 6 + [1] * 6 + [2] * 6 + [3] * 6
+
+
+def test_build_cycles_group_crosses_run():
+    # 2 symbols, bundles of 2 (one REG a symbol), R = 2, shift 7, N_CCE 96: 288 bundles in
+    # C = 144 columns. CCEs 80 to 95 hold bundles 240 to 287, columns 120 to 143 in both rows,
+    # at positions 144 r + c + 7 mod 288: row 1 gives 0 to 6 and 271 to 287, row 0 gives 127
+    # to 150, so the runs are 7, 24 and 17 bundles. Bundle 2c + r lies in CCE (2c + r) div 3.
+    # Each symbol takes 6, 1 + 5, 6, 6, 6, 1 + 5, 6 and 6, and list position 7 is written in
+    # cycle 1, not after a group of one
+    coreset = Coreset(96, 0, 2, 0, True, 2, 2, 7)
+    cycles = build_cycles(coreset, 16, 80)
+    assert cycles == [c for c in range(16) for _ in range(6)]
+    regs = reg_list(coreset, 16, 80)
+    assert [(cce, rb) for cce, _, _, rb in regs[:8]] == [
+        (91, 0), (92, 1), (93, 2), (93, 3), (94, 4), (95, 5), (95, 6), (80, 127)]
+    banks = [bank for _, bank, _, _ in regs]
+    assert read_cycles(banks, read_windows(1728, 512, 0), built=cycles) == 27

@@ -139,13 +139,21 @@ module bds_reg_order (
   logic [3:0] step_q;
   logic [2:0] start_res_q;
   logic [5:0] filled_q;
+  logic [5:0] run_length_q [6];
+  logic [2:0] run_offset_q [6];
+  logic [2:0] run_phase_q [6];
   logic [2:0] successor_q [6];
+  logic [5:0] next_length_q [6];
+  logic [2:0] next_offset_q [6];
+  logic [2:0] next_phase_q [6];
   logic [2:0] first_res_q;
-  logic [9:0] first_col_q;
-  logic [9:0] first_last_q;
+  logic [5:0] first_offset_q;
+  logic [2:0] first_phase_q;
+  logic [5:0] first_rest_q;
   logic [2:0] res_q;
-  logic [9:0] col_q;
-  logic [9:0] last_q;
+  logic [5:0] offset_q;
+  logic [2:0] phase_q;
+  logic [5:0] rest_q;
   logic [5:0] left_q;
   logic [1:0] symbol_q;
   logic       e1_valid_q;
@@ -153,9 +161,12 @@ module bds_reg_order (
   logic [1:0] e1_symbol_q;
   logic [2:0] e1_phase_q;
   logic [2:0] e1_size_q;
+  logic [2:0] e1_phase_next_q;
+  logic [2:0] e1_offset_next_q;
+  logic [2:0] e1_size_next_q;
   logic       e2_valid_q;
   logic [3:0] e2_cce_q [6];
-  logic [2:0] e2_bank_q;
+  logic [2:0] e2_bank_q [6];
   logic [2:0] e2_count_q;
   logic [6:0] wp_q;
   logic [6:0] list_q [8][8];
@@ -201,15 +212,37 @@ module bds_reg_order (
     end
   end
 
+  // each residue's run: its length, and the offset and bank phase of its first bundle
+  logic [5:0] run_length [6];
+  logic [2:0] run_offset [6];
+  logic [2:0] run_phase [6];
+  logic [2:0] low_six;
+
+  always_comb begin
+    low_six = modulo_six_wide({1'b0, col_lo_q});
+    for (int r = 0; r < 6; r++) begin
+      logic [2:0] column_six;
+      logic [4:0] turn_run;
+      run_length[r] = 6'(span + 10'd1 - 10'(below[r]) - 10'(above[r]));
+      run_offset[r] = below[r] ? 3'(r) + radix_q - res_lo_q : 3'(r) - res_lo_q;
+      column_six = (below[r] && low_six == 3'd5) ? 3'd0 : low_six + 3'(below[r]);
+      turn_run = 5'(column_six) + 5'(r) * 5'(per_cce_q - 2'd1);
+      run_phase[r] = modulo_six(5'(modulo_six(turn_run)) * 5'(width_q));
+    end
+  end
+
   // first group of each symbol, at the shift or at the next filled run
   logic [2:0] start_res;
   logic [9:0] start_col;
   logic [9:0] start_first;
   logic [9:0] start_last;
   logic       start_stays;
+  logic       start_inside;
   logic [2:0] begin_res;
-  logic [9:0] begin_col;
-  logic [9:0] begin_last;
+  logic [5:0] begin_rest;
+  logic [5:0] begin_offset;
+  logic [2:0] begin_phase;
+  logic [4:0] start_turn;
 
   always_comb begin
     start_res = (start_res_q == radix_q) ? 3'd0 : start_res_q;
@@ -217,40 +250,64 @@ module bds_reg_order (
     start_first = below[start_res] ? lo_next : 10'(col_lo_q);
     start_last = above[start_res] ? hi_prev : col_hi_q;
     start_stays = filled_q[start_res] && (start_col <= start_last);
-    if (start_stays) begin
-      begin_res = start_res;
-      begin_col = (start_col < start_first) ? start_first : start_col;
-      begin_last = start_last;
+    start_inside = start_stays && (start_col > start_first);
+    begin_res = start_stays ? start_res : successor[start_res];
+    start_turn = 5'(modulo_six_wide(start_col)) + 5'(start_res) * 5'(per_cce_q - 2'd1);
+    if (start_inside) begin
+      begin_rest = 6'(start_last - start_col + 10'd1);
+      begin_offset = 6'(multiply_radix(start_col, radix_q) + 10'(start_res) - {1'b0, first_block_q});
+      begin_phase = modulo_six(5'(modulo_six(start_turn)) * 5'(width_q));
     end else begin
-      begin_res = successor[start_res];
-      begin_col = below[begin_res] ? lo_next : 10'(col_lo_q);
-      begin_last = above[begin_res] ? hi_prev : col_hi_q;
+      begin_rest = run_length_q[begin_res];
+      begin_offset = 6'(run_offset_q[begin_res]);
+      begin_phase = run_phase_q[begin_res];
     end
   end
 
-  // groups of up to 6 / width bundles of one run, rotated to start at the shift
+  // groups of up to 6 / width bundles, rotated to start at the shift
+  // a group that reaches the end of its run goes on into the next run of the symbol
   // the reader can stand a few entries beyond the writer, which counts as an empty list
-  logic [9:0] remaining;
   logic       run_end;
-  logic       symbol_end;
-  logic [2:0] size;
+  logic       fits;
+  logic       symbol_end_here;
+  logic [2:0] size_here;
   logic [2:0] next_res;
+  logic [5:0] length_next;
+  logic       carry;
+  logic [2:0] room;
+  logic       symbol_end_next;
+  logic       run_end_next;
+  logic [2:0] size_next;
+  logic       symbol_end;
   logic [6:0] used;
   logic [6:0] limit;
   logic       emit;
 
   always_comb begin
-    remaining = last_q - col_q;
-    run_end = remaining < 10'(group_q);
-    symbol_end = (left_q <= 6'(group_q)) && (10'(left_q - 6'd1) <= remaining);
-    if (symbol_end) begin
-      size = 3'(left_q);
+    run_end = rest_q <= 6'(group_q);
+    fits = left_q <= 6'(group_q);
+    symbol_end_here = fits && (left_q <= rest_q);
+    if (symbol_end_here) begin
+      size_here = 3'(left_q);
     end else if (run_end) begin
-      size = 3'(remaining) + 3'd1;
+      size_here = 3'(rest_q);
     end else begin
-      size = group_q;
+      size_here = group_q;
     end
     next_res = successor_q[res_q];
+    length_next = next_length_q[res_q];
+    carry = run_end && !symbol_end_here;
+    room = group_q - 3'(rest_q);
+    symbol_end_next = fits && (7'(left_q) <= 7'(rest_q) + 7'(length_next));
+    run_end_next = length_next <= 6'(room);
+    if (symbol_end_next) begin
+      size_next = 3'(left_q - rest_q);
+    end else if (run_end_next) begin
+      size_next = 3'(length_next);
+    end else begin
+      size_next = room;
+    end
+    symbol_end = symbol_end_here || (carry && symbol_end_next);
     used = wp_q - list_rp;
     if (used[6:4] == 3'b111) begin
       used = 7'd0;
@@ -348,19 +405,29 @@ module bds_reg_order (
       remainder_q <= total_q - remainder_q;
       start_res_q <= 3'd0;
       filled_q <= filled;
+      run_length_q <= run_length;
+      run_offset_q <= run_offset;
+      run_phase_q <= run_phase;
     end
     if (state_q == SPLIT) begin
       successor_q <= successor;
+      for (int r = 0; r < 6; r++) begin
+        next_length_q[r] <= run_length_q[successor[r]];
+        next_offset_q[r] <= run_offset_q[successor[r]];
+        next_phase_q[r] <= run_phase_q[successor[r]];
+      end
       if (remainder_q >= columns_q && start_res_q != radix_q) begin
         remainder_q <= remainder_q - columns_q;
         start_res_q <= start_res_q + 3'd1;
       end else begin
         first_res_q <= begin_res;
-        first_col_q <= begin_col;
-        first_last_q <= begin_last;
+        first_offset_q <= begin_offset;
+        first_phase_q <= begin_phase;
+        first_rest_q <= begin_rest;
         res_q <= begin_res;
-        col_q <= begin_col;
-        last_q <= begin_last;
+        offset_q <= begin_offset;
+        phase_q <= begin_phase;
+        rest_q <= begin_rest;
         left_q <= blocks_q;
         symbol_q <= 2'd0;
       end
@@ -369,53 +436,65 @@ module bds_reg_order (
       if (symbol_end) begin
         symbol_q <= symbol_q + 2'd1;
         res_q <= first_res_q;
-        col_q <= first_col_q;
-        last_q <= first_last_q;
+        offset_q <= first_offset_q;
+        phase_q <= first_phase_q;
+        rest_q <= first_rest_q;
         left_q <= blocks_q;
+      end else if (carry && run_end_next) begin
+        res_q <= successor_q[next_res];
+        offset_q <= 6'(next_offset_q[next_res]);
+        phase_q <= next_phase_q[next_res];
+        rest_q <= next_length_q[next_res];
+        left_q <= left_q - rest_q - length_next;
+      end else if (carry) begin
+        res_q <= next_res;
+        offset_q <= 6'(next_offset_q[res_q]) + 6'(multiply_radix(10'(room), radix_q));
+        phase_q <= modulo_six(5'(next_phase_q[res_q]) + 5'(room) * 5'(width_q));
+        rest_q <= length_next - 6'(room);
+        left_q <= left_q - 6'(group_q);
       end else if (run_end) begin
         res_q <= next_res;
-        col_q <= below[next_res] ? lo_next : 10'(col_lo_q);
-        last_q <= above[next_res] ? hi_prev : col_hi_q;
-        left_q <= left_q - 6'(size);
+        offset_q <= 6'(next_offset_q[res_q]);
+        phase_q <= next_phase_q[res_q];
+        rest_q <= length_next;
+        left_q <= left_q - rest_q;
       end else begin
-        col_q <= col_q + 10'(group_q);
+        offset_q <= offset_q + 6'(multiply_radix(10'(group_q), radix_q));
+        rest_q <= rest_q - 6'(group_q);
         left_q <= left_q - 6'(group_q);
       end
     end
   end
 
-  // first bundle of the group: its offset, and its bank phase u (c + (b - 1) r) mod 6
-  // from its interleaver column c and row r, u REGs a symbol and b bundles a cce
-  logic [5:0] offset;
-  logic [4:0] turn;
-  logic [2:0] turn_six;
-  logic [2:0] phase;
-
-  always_comb begin
-    offset = 6'(multiply_radix(col_q, radix_q) + 10'(res_q) - {1'b0, first_block_q});
-    turn = 5'(modulo_six_wide(col_q)) + 5'(res_q) * 5'(per_cce_q - 2'd1);
-    turn_six = modulo_six(turn);
-    phase = modulo_six(5'(turn_six) * 5'(width_q));
-  end
-
+  // the group's first bundle lies group radix blocks after the last group's, whose bank phase
+  // u (c + (b - 1) r) mod 6 it keeps, because u group = 6; u is the REGs of a bundle in a symbol,
+  // c and r its interleaver column and row, b the bundles of a cce
   always_ff @(posedge clk) begin
     if (emit) begin
-      e1_offset_q <= offset;
+      e1_offset_q <= offset_q;
       e1_symbol_q <= symbol_q;
-      e1_phase_q <= phase;
-      e1_size_q <= size;
+      e1_phase_q <= phase_q;
+      e1_size_q <= size_here;
+      e1_phase_next_q <= next_phase_q[res_q];
+      e1_offset_next_q <= next_offset_q[res_q];
+      e1_size_next_q <= carry ? size_next : 3'd0;
     end
   end
 
-  // bundle g of the group lies g radix blocks further, and its banks follow on from those of bundle 0
+  // bundle g of each part lies g radix blocks further, and its banks follow on from those of its bundle 0
   logic [11:0] third;
   logic [3:0]  first_cce_offset;
   logic [1:0]  first_block_part;
   logic [3:0]  bundle_cce [6];
-  logic [3:0]  entry_cce [6];
+  logic [3:0]  next_cce [5];
+  logic [2:0]  bundles;
+  logic [2:0]  count_here;
   logic [2:0]  count;
   logic [2:0]  symbol_phase;
   logic [2:0]  first_bank;
+  logic [2:0]  next_bank;
+  logic [3:0]  entry_cce [6];
+  logic [2:0]  entry_bank [6];
 
   always_comb begin
     third = 12'(e1_offset_q) * 12'd43;
@@ -442,19 +521,33 @@ module bds_reg_order (
         default: bundle_cce[g] = first_cce_offset + 4'(ahead);
       endcase
     end
-    for (int j = 0; j < 6; j++) begin
-      case (width_q)
-        3'd1: entry_cce[j] = bundle_cce[j];
-        3'd2: entry_cce[j] = bundle_cce[j / 2];
-        3'd3: entry_cce[j] = bundle_cce[j / 3];
-        default: entry_cce[j] = bundle_cce[0];
+    for (int g = 0; g < 5; g++) begin
+      logic [5:0] ahead;
+      ahead = 6'(e1_offset_next_q) + 6'(g) * 6'(radix_q);
+      case (per_cce_q)
+        2'd2: next_cce[g] = 4'(ahead >> 1);
+        2'd3: next_cce[g] = 4'(ahead / 6'd3);
+        default: next_cce[g] = 4'(ahead);
       endcase
     end
+    bundles = e1_size_q + e1_size_next_q;
     case (width_q)
-      3'd1: count = e1_size_q;
-      3'd2: count = {e1_size_q[1:0], 1'b0};
-      3'd3: count = e1_size_q[1] ? 3'd6 : 3'd3;
-      default: count = 3'd6;
+      3'd1: begin
+        count_here = e1_size_q;
+        count = bundles;
+      end
+      3'd2: begin
+        count_here = {e1_size_q[1:0], 1'b0};
+        count = {bundles[1:0], 1'b0};
+      end
+      3'd3: begin
+        count_here = e1_size_q[1] ? 3'd6 : 3'd3;
+        count = bundles[1] ? 3'd6 : 3'd3;
+      end
+      default: begin
+        count_here = 3'd6;
+        count = 3'd6;
+      end
     endcase
     case (symbols_q)
       2'd2: symbol_phase = (e1_symbol_q != 2'd0) ? 3'd3 : 3'd0;
@@ -462,12 +555,31 @@ module bds_reg_order (
       default: symbol_phase = 3'd0;
     endcase
     first_bank = modulo_six(5'(e1_phase_q) + 5'(symbol_phase));
+    next_bank = modulo_six(5'(e1_phase_next_q) + 5'(symbol_phase));
+    for (int j = 0; j < 6; j++) begin
+      logic [2:0] bundle_index;
+      logic [2:0] next_index;
+      case (width_q)
+        3'd1: bundle_index = 3'(j);
+        3'd2: bundle_index = 3'(j / 2);
+        3'd3: bundle_index = 3'(j / 3);
+        default: bundle_index = 3'd0;
+      endcase
+      next_index = bundle_index - e1_size_q;
+      if (3'(j) < count_here) begin
+        entry_cce[j] = bundle_cce[bundle_index];
+        entry_bank[j] = modulo_six(5'(first_bank) + 5'(j));
+      end else begin
+        entry_cce[j] = next_cce[(next_index > 3'd4) ? 3'd4 : next_index];
+        entry_bank[j] = modulo_six(5'(next_bank) + 5'(3'(j) - count_here));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (e1_valid_q) begin
       e2_cce_q <= entry_cce;
-      e2_bank_q <= first_bank;
+      e2_bank_q <= entry_bank;
       e2_count_q <= count;
     end
   end
@@ -493,7 +605,7 @@ module bds_reg_order (
       entry = wp_q[5:0] + 6'(position);
       write_enable[b] = e2_valid_q && (position < e2_count_q);
       write_row[b] = entry[5:3];
-      write_word[b] = {e2_cce_q[(position > 3'd5) ? 3'd5 : position], modulo_six(5'(e2_bank_q) + 5'(position))};
+      write_word[b] = {e2_cce_q[(position > 3'd5) ? 3'd5 : position], e2_bank_q[(position > 3'd5) ? 3'd5 : position]};
     end
   end
 
