@@ -20,7 +20,7 @@ set groups {
   quality "quality table" {u_quality_table.*}
   registers "register file" {u_regs.* u_reg_port.* u_reset_sync.* u_reg_reset_sync.*}
   control "selector, enumerator, dispatch" {u_selector.* u_enumerator.* u_dispatch.*}
-  channel "bank registers" {u_cce_store.* u_assembler.gen_bank*}
+  ring "read-ahead ring" {u_assembler.gen_ring* u_cce_store.*}
   window "REG order, Gold, assembler" {u_assembler.*}
   demapper "demapper input" {u_dm_input.*}
 }
