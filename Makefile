@@ -193,8 +193,11 @@ signoff: gds views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record also writes runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-run: gds
-	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff.log
 
 # checks of the flow as far as CI runs it: through placement
 CI_STAGE = $(if $(wildcard flow/place.tcl),3_place,$(if $(wildcard flow/floorplan.tcl),2_floorplan))
