@@ -295,8 +295,10 @@ The e order is the order in which 3GPP TS 38.211, clause 7.3.2.5, maps the
 candidate onto its REGs, frequency first across all its CCEs and then by
 symbol. ``bds_reg_order`` lists the candidate's 6L REGs in that order, as CCE
 and bank, from the CORESET's duration and CCE-to-REG mapping. Each cycle it
-writes a group of bundles of one interleaver run in one symbol, at most six
-list entries, into a list of 64 entries. A window of 64 LLRs that starts at
+writes a group of up to 6 / w bundles of w REGs a symbol, at most six list
+entries, into a list of 64 entries. A group takes the rest of one interleaver
+run and, where that run ends inside the group, the head of the next run of
+the same symbol. A window of 64 LLRs that starts at
 any of the 18 offsets in a REG spans at most ceil((17 + 64) / 18) = 5
 consecutive REGs of the list, and needs at most 81 of their LLRs.
 
@@ -375,14 +377,15 @@ largest undisturbed and the largest of all counts.
 
 The reference model counts the ring cycle by cycle, with the list builder's
 write cycles, and gives the RTL's count exactly in every bench occasion that
-checks it. With 16 entries a level-16 candidate takes 27 read cycles in 16 of
-the 21 CORESET types and 28 in five (2 symbols with bundles of 2, and 3
-symbols with bundles of 3 and R = 2 or 3). In those five the list builder
-writes the candidate's first run alone, so the second window waits a cycle
-for its last REG. That is a listed miss of the throughput figure. A reader
-that took one window at a time, and read a window again where two of its
-REGs shared a bank, needed up to 36. The ring size was chosen from the model:
-14 entries give 28 and 43 with the demapper streaming, 16 give 28 and 35.
+checks it. With 16 entries a level-16 candidate takes 27 read cycles in 20 of
+the 21 CORESET types. With 3 symbols, bundles of 3 and R = 6 it takes 28 at
+first CCE 64 and shift index 39 (N_CCE 96): bank 5 holds REGs 0, 4 and 7 of
+the list, so the second window leaves two cycles after the first when
+nothing was read ahead. That is a listed miss of the throughput figure. A
+reader that took one window at a time, and read a window again where two of
+its REGs shared a bank, needed up to 36. The ring size was chosen from the
+model: 14 entries give 28 and 43 with the demapper streaming, 16 give 28 and
+35.
 
 Demapper writes stretch these counts. With the demapper writing one beat a
 cycle into the other buffer, through the six banks in turn, a level-16
