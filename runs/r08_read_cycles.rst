@@ -6,7 +6,7 @@ candidate, and the sign-off goal ``bench_max_al16_read_cycles`` now takes the
 worst over every bench run that prints ``FIGURE al16_read_cycles``. Until r07
 the figure came from one CORESET type. This record covers the measurement,
 the three attempts at the target and the placement of the second one. The
-layout and sign-off of the result are in runs r09 and r10.
+layout and sign-off of the result are in run r10.
 
 Measurement
 -----------
