@@ -518,9 +518,10 @@ registers in runs r06 and r07.
    * - window band
      - 0 to 241.056
      - 27.54 to 65.04
-     - most of the register file, selector, enumerator and dispatch, the
-       REG order and the demapper input, part of the assembler control, the
-       bank registers that are not in the channels
+     - the read-ahead ring in 18 clusters, one for each LLR index, LLR j
+       from x = 3.618 (14 + 2j) to 3.618 (16 + 2j) and y = 29.84 to 60.84;
+       around them most of the register file, selector, enumerator and
+       dispatch, the REG order, the demapper input and the assembler control
    * - lane columns
      - 0 to 231.552
      - 0 to 27.54
@@ -535,10 +536,10 @@ The SRAMs stand in native orientation and height along the north edge, flush
 with the core's top, in three facing pairs from the west. The west bank of
 each pair is mirrored about its vertical axis so that the pin edges of both
 face the channel between them, and the pairs stand back to back with no gap.
-A channel is meant for the bank registers of its two banks, their address and
-write drivers and the hold buffers on their inputs. About 470 wires leave it
-southward (2 x 108 read bits, 2 x 116 write bits and the addresses and
-enables). M3, M5 and M7 offer about 64 vertical tracks a micron, and with half
+A channel holds the address and write drivers of its two banks and the hold
+buffers on their inputs. About 470 wires leave it southward (2 x 108 read
+bits, 2 x 116 write bits and the addresses and enables), and the read bits
+run on to the ring clusters. M3, M5 and M7 offer about 64 vertical tracks a micron, and with half
 of them usable the wires need 14.7 um, so a channel is at least 15 um wide.
 Its rows keep 1.08 um from the SRAMs on either side and must still be 14 um
 long to get a well tap, which asks for 16.16 um. The width is rounded up to
@@ -549,9 +550,8 @@ the 0.432 um grid that the sites and the M5 tracks share::
 The band is then 6 x 16.72 + 3 x 16.416 = 149.568 um wide, and a pair repeats
 every 49.856 um. With the keep-outs snapped to sites, the rows in a channel
 are 14.202 um long. No blockage is set over the channels. In runs r06 and r07
-global placement put 658 um2 of cells into them, about a fifth of their rows:
-361 of the 654 bank registers, the SRAM wrappers' own cells, 564 hold buffers,
-and logic of the register file and the assembler.
+global placement put 658 um2 of cells into them, about a fifth of their rows,
+among them 361 of the 654 bank registers that the ring has since replaced.
 
 The lane pitch follows from the core width W = 241.056 um. The 20 tag, valid
 and ready pins follow lane 63 at the row-bus pin pitch p / 8, so they take
@@ -582,9 +582,16 @@ header, output and skid) by query, places them in bit-ordered stacks in their co
 fixes them before global placement, after the manner of Design Methodology
 for Semi Custom Processor Cores, section Pre-placement of latches and clock
 splitters, and Structured APR: A Hybrid Approach for Efficient Custom Design,
-section Implementation using RP Directives. The bank registers are not
-placed by script, and global placement places them with the rest of the
-logic around the fixed stacks. The lane check on the routed database shows
+section Implementation using RP Directives. A second script places the
+ring's registers in 18 clusters, one for each LLR index, so that the SRAMs'
+bits of LLR j and the five 16-to-1 selects of LLR j meet in one place and 30
+wires leave it for the lanes. Each cluster's 96 registers stand three to a row
+in a column two lanes wide, and the logic traced from them (the capture
+selects before and the read selects after) goes into an inclusive region
+31 um tall over the column. Global placement places the rest of the logic
+around the fixed stacks and clusters. Left to itself it had made the ring
+one block west of the middle, and the wires from it to the lanes crowded the
+top of the lane band (run r08). The lane check on the routed database shows
 every lane register inside its lane's column and every ``rb_data`` pin within
 its lane's span.
 
@@ -695,9 +702,9 @@ The ``clk`` tree is rooted near the centre of its sinks, which the clock
 script computes from the placed flops and SRAM clock pins, and is fed from
 the ``clk`` pin on the east edge. Its trunk and upper levels use large
 buffers on M5 and above, and insertion at SS is aimed at 300 ps. The SRAMs'
-clock pins hang on the register tree at the level of the bank registers, with
-no separate macro tree, so the SRAM read path and the hold into the SRAM
-inputs see little skew. Port budgets count from the mean arrival at the port
+clock pins hang on the register tree beside a leaf buffer, with no separate
+macro tree, so the SRAM read path and the hold into the SRAM inputs see
+little skew. Port budgets count from the mean arrival at the port
 registers, and the tree keeps those registers within 30 ps of their mean.
 Clock slew at register pins is kept below 60 ps at the typical corner.
 
@@ -739,25 +746,23 @@ The abort bound of 5 cycles is met by four register stages, and the result
 path holds only the found count's add and compare. Any logic added to it must
 fit in the existing stages.
 
-SRAM read data leaves little of the cycle for wire. The bank registers are
-placed at the read data pins inside the channels, and ``rd_out`` drives
-nothing else. The 650 ps of this path rests on a typical-only view with a
-fixed clock to output, so it is an estimate until a view at SS exists.
+SRAM read data leaves little of the cycle for wire. ``rd_out`` drives only
+the ring's capture selects, and each LLR's bits go to one cluster, at most
+about 100 um from the pins. The 650 ps of this path rests on a typical-only
+view with a fixed clock to output, so it is an estimate until a view at SS
+exists.
 
-The bank read bus is 696 bits wide at the SRAM pins (6 x 116 used bits), and
-its 648 LLR bits fan into the align network and must leave on 512 pins in lane
-order at 56% utilization. Each bank bit reaches the four or five read entries
-that are 18 lanes apart, across up to 190 um. The 648 horizontal wires take
-about three quarters of the roughly 890 tracks that M4 and M6 offer over the
-24.5 um of the window band, so the global router's congestion report on the
-trial run decides whether the band must grow.
+The SRAMs' 648 LLR bits fan into the ring and leave it as the read stage's
+486 bits, which must reach the lanes and the align network at the foot of the
+window band. The global router reports the band's horizontal demand at the
+top of the lane band and beside the clusters (run r08), and the detailed
+router routes it.
 
 Verification figures
 ====================
 
-The testbench prints each figure as a ``FIGURE`` line. Sign-off takes
-``al16_read_cycles`` from the workload run and the largest ``abort_cycles``
-over all runs.
+The testbench prints each figure as a ``FIGURE`` line. Sign-off takes the
+largest ``al16_read_cycles`` and the largest ``abort_cycles`` over all runs.
 
 .. list-table::
    :header-rows: 1
@@ -767,11 +772,13 @@ over all runs.
      - Definition
      - Bound
    * - ``al16_read_cycles``
-     - the largest read-cycle count of a level-16 candidate in a 1-symbol
-       CORESET with bundles of 6 that saw no demapper write
+     - the largest read-cycle count of an undisturbed level-16 candidate in
+       the run, printed by every run that reads one; ``+test=read_cycles``
+       reads one in each of the 21 CORESET types at the model's worst first
+       CCE and shift index
      - 27
    * - ``al16_read_cycles_loaded``
-     - the same count for level-16 candidates in such a CORESET while the
+     - the largest count of any level-16 candidate in the workload, whose
        demapper streams into the other buffer
      - reported only
    * - ``abort_cycles``
