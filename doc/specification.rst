@@ -454,8 +454,12 @@ The RTL is frozen at commit f1ee925. From then on an RTL change needs a reason
 from a report, a review or a failing test, named in its commit. The cases S1
 to S5 of the second review (Seremban-BDS design review table, section Second
 review) changed ``bds_dispatch``, ``bds_dm_input``, ``bds_enumerator``,
-``bds_regs``, ``bds_reg_port`` and ``bds_reg_order`` after the freeze, and the
-outline stayed as frozen.
+``bds_regs``, ``bds_reg_port`` and ``bds_reg_order`` after the freeze. The
+level-16 read-cycle goal over every CORESET type then changed ``bds_reg_order``
+(groups of up to six list entries a cycle, also across runs), ``bds_assembler``
+(the read-ahead ring) and ``bds_lane`` (read registers fed from the ring),
+run r08. The outline stayed as frozen, and the placed design is now at 62.2%
+instead of 56.2%.
 
 The outline was fixed at freeze from the placed design of run r03 after the
 scan swap, whose cells, taps and SRAMs take 20,032 um2. At 56% that asks for
