@@ -102,3 +102,64 @@ runs compare their main figures with it.
      - 0
      - 12,764
      - 75,042
+   * - `r08 <r08_read_cycles.rst>`_ (ring left to placement)
+     - a6438fe
+     - global route, stopped at the route gate
+     - +45.3 (global route)
+     - 0
+     - +8.6 (global route)
+     - 167
+     - not routed
+     - 14,353 (after the tree)
+     - 84,213 (after the tree)
+   * - `r08 <r08_read_cycles.rst>`_ (ring clusters at 42 um)
+     - a6438fe, cluster script
+     - detailed route, with the route gate raised
+     - +63.1 (routed)
+     - 0
+     - +11.3 (routed)
+     - 148
+     - 0
+     - not read
+     - 93,173 (routed)
+   * - `r08 <r08_read_cycles.rst>`_ (chosen clusters)
+     - d36a36e
+     - GDS
+     - +68.6
+     - 0
+     - +10.6
+     - 154
+     - not read
+     - 15,023
+     - 90,699
+   * - `r09 <r09_mutants.rst>`_
+     - 00a51e5
+     - mutants of the new RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r10 <r10_release.rst>`_
+     - 00a51e5
+     - ``make signoff`` from an empty build, SIGNOFF OPEN on the read-cycle
+       goal
+     - +45.0 (+54.5 sign-off)
+     - 0
+     - +10.3 (+9.6 sign-off)
+     - 92
+     - 0
+     - 14,976
+     - 89,416
+   * - `r11 <r10_release.rst>`_
+     - 00a51e5
+     - sign-off with ``--release`` on r10's build
+     - +54.5 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 92
+     - 0
+     - 14,976
+     - 89,416
