@@ -7,6 +7,7 @@ NUM_THREADS ?= 8
 export DESIGN_NAME PLATFORM_DIR RESULTS_DIR NUM_THREADS
 
 include tools/tools.mk
+include tests/proofs/proofs.mk
 
 .DEFAULT_GOAL := all
 
