@@ -657,15 +657,24 @@ M3 to M7 carry no supply strap, since they are signal layers.
 * M8 carries straps 0.32 um wide every 10.8 um (40 rows), each centred on a
   rail of its own net, joined to the M9 straps by arrays of 2 x 14 cuts at
   a pitch of 0.114 x 0.228 um. M8 stays off the SRAMs.
-* Each SRAM's M4 supply stripes are stacked up to every M9 strap of their net
-  that crosses them, four cuts wide at a pitch of 0.114 um (a single cut on
-  V5, which is all the kit's via rule allows there). That gives 218 VDD and
-  220 VSS stacks a macro.
+* Each of an SRAM's M4 supply stripes carries one single-cut stack to M9, at
+  minimum width on M5 to M7, under one of the M9 straps of its net that
+  cross the SRAM. Successive stripes take those straps in turn, so a macro
+  has 109 VDD and 110 VSS stacks.
+* Along each strap the stacks of successive rails and stripes stand in
+  three columns 0.6 um apart, and a moved stack ends in the kit's plain V8
+  via, whose M9 square lies inside the strap.
 
-These pitches and cut arrays were chosen from the router's checks of the
-grid alone: the first grid, with split-cut stacks from M4 to M9 over the
-SRAMs, left M6 pieces joined to nothing and broke M6, M7 and V8 spacing
-(run r03).
+A stack takes horizontal tracks on M4 and M6 in its gcell. With a stack on
+every crossing in one column under each strap, the columns ran short of
+horizontal tracks at global route, in the lane and window bands and over the
+SRAMs, where M6 is the only horizontal signal layer. Run r13 has the
+analysis and the before-and-after figures.
+
+The first grid, with split-cut stacks from M4 to M9 over the SRAMs, left M6
+pieces joined to nothing and broke M6, M7 and V8 spacing (run r03). The
+SRAM stacks then had four cuts a level up to run r11, and are single-cut
+like the rail stacks from run r13 on.
 
 The static drop is judged at the typical corner (0.7 V, 25 C) and is limited
 to 2% (14 mV) on each rail, with each SRAM taken at 1.8 mW. The block's power

@@ -91,14 +91,140 @@ add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch $m8_pitch -offset $m
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.228} -max_rows 2
 
 # SRAM supply pins to the M9 straps
-# Each M4 supply stripe of an SRAM gets a stack under every M9 strap of its
-# net that crosses it. All cuts stand 0.114 um apart, which V6 and V7 (0.078)
-# and V8 need. Four columns keep the stack's wrong-way M5 and M7 at widths
-# that the rule deck allows: M5 no even multiple of 24 nm, M7 under 0.64 um.
-# The macro grid also keeps the core's M8 straps off the SRAMs.
+# Each M4 supply stripe of an SRAM gets a single-cut stack at minimum width,
+# like the rails, under every M9 strap of its net that crosses it. The extra
+# ones are removed below. The macro grid also keeps the core's M8 straps off
+# the SRAMs.
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1 -min_width_layers {M5 M6 M7}
 
 pdngen
+
+# one stack for each SRAM supply stripe
+# Over an SRAM only M6 runs horizontally, and the stacks take its tracks in
+# the gcells under a strap. Each M4 stripe keeps the stack under one of the
+# straps of its net that cross the SRAM, taken in turn from stripe to stripe.
+set sram_stack_vias {VIA45 via5_6_24_32_1_1_58_66 via6_7_32_32_1_1_66_66 via7_8_32_96_1_1_78_78 via8_9_1600_96_1_1_98_98}
+set removed_stacks 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set stacks {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getName] eq "via8_9_1600_96_1_1_98_98"} {
+        lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  set dropped [dict create]
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne "fakeram_256x128"} {
+      continue
+    }
+    set outline [$sram getBBox]
+    set inside {}
+    foreach stack $stacks {
+      lassign $stack x y
+      if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+        lappend inside $stack
+      }
+    }
+    set straps [lsort -integer -unique [lmap stack $inside {lindex $stack 0}]]
+    set stripes [lsort -integer -unique [lmap stack $inside {lindex $stack 1}]]
+    if {[llength $straps] < 2} {
+      continue
+    }
+    foreach stack $inside {
+      lassign $stack x y
+      if {[lsearch $straps $x] != [lsearch $stripes $y] % [llength $straps]} {
+        dict set dropped $x,$y 1
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![dict exists $dropped [expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]]} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[$via getName] ni $sram_stack_vias} {
+          continue
+        }
+      } elseif {[$box getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed_stacks
+    }
+  }
+}
+# staggered stacks
+# A stack on every crossing leaves about half of the horizontal tracks in the
+# gcell column under each M9 strap, and the lane and window bands and the
+# SRAMs overflow there. The stacks of successive rails and stripes of a net
+# therefore stand in three columns 0.6 um apart under their 1.6 um strap. A
+# moved stack takes the kit's plain V8 via, whose M9 square lies inside the
+# strap, in place of the grid's via with the strap-wide M9 enclosure.
+set stack_vias {VIA23 VIA34 VIA45 via5_6_24_32_1_1_58_66 via6_7_32_32_1_1_66_66 via7_8_32_54_1_1_78_78 via7_8_32_96_1_1_78_78}
+set strap_vias {via8_9_1600_49_1_1_98_98 via8_9_1600_96_1_1_98_98}
+set stack_pads {M3 M4 M5 M6 M7 M8}
+set plain_v8 [[[ord::get_db] getTech] findVia VIA89]
+set stack_step [expr {round(0.6 * $dbu)}]
+set moved_stacks 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set columns [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[$box getBlockVia] getName] in $strap_vias} {
+        dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set offsets [dict create]
+  dict for {x ys} $columns {
+    set index 0
+    foreach y [lsort -integer $ys] {
+      dict set offsets $x,$y [expr {($index % 3 - 1) * $stack_step}]
+      incr index
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set key [expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]
+      if {![dict exists $offsets $key] || [dict get $offsets $key] == 0} {
+        continue
+      }
+      set step [dict get $offsets $key]
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[$via getName] ni $stack_vias && [$via getName] ni $strap_vias} {
+          continue
+        }
+        lassign [$box getViaXY] via_x via_y
+        set type [$box getWireShapeType]
+        if {[$via getName] in $strap_vias} {
+          set via $plain_v8
+        }
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $via [expr {$via_x + $step}] $via_y $type
+      } else {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni $stack_pads || [$box getWireShapeType] ne "DRCFILL"} {
+          continue
+        }
+        set type [$box getWireShapeType]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer [expr {$x1 + $step}] $y1 [expr {$x2 + $step}] $y2 $type
+      }
+      incr moved_stacks
+    }
+  }
+}
+
+puts [format "pdn: %d SRAM stack shapes removed, %d stack shapes staggered" $removed_stacks $moved_stacks]
+
 puts [format "pdn: M9 pairs every %.3f um from x = %.3f um, M8 straps every %.2f um, SRAM pairs every %.3f um" \
   $m9_pitch [expr {$core_left + $m9_offset}] $m8_pitch $sram_period]

@@ -166,5 +166,6 @@ write_verilog -remove_cells [list [$tap_master getName]] $results_dir/3_place.v
 # A global route of the placed cells, after the database is written, tells
 # where the wires will crowd. It has no clock tree yet.
 set_global_routing_layer_adjustment M2-M7 0.25
+file delete $report_dir/3_place_congestion.rpt
 global_route -allow_congestion -congestion_report_file $report_dir/3_place_congestion.rpt
 puts [format "place: done in %d s" [expr {[clock seconds] - $start_time}]]

@@ -23,16 +23,20 @@ proc count_markers {report_file} {
   return [list $signal $supply]
 }
 
-proc overflow_edges {report_file} {
-  set count 0
-  set stream [open $report_file]
-  while {[gets $stream line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
+# edges over the adjusted capacity, from the router's closing summary
+# The router writes a congestion report only when edges are left over, so the
+# count is read from its summary, and a route without that summary stops.
+proc global_route_counted {report_file} {
+  file delete $report_file
+  with_output_to_variable text {global_route -verbose -allow_congestion -congestion_report_file $report_file}
+  puts -nonewline $text
+  if {![regexp {GRT-0111\] Final number of vias} $text]} {
+    error "route: the global route gave no closing summary"
   }
-  close $stream
-  return $count
+  if {[regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity} $text match count]} {
+    return $count
+  }
+  return 0
 }
 
 # scan enable tree
@@ -63,15 +67,14 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # capacity
 # Demand is horizontal and local: at the top of the lane columns and in the
 # window band the align network's wires cross the columns of M9 via stacks,
-# which leave about 60% of the horizontal tracks, while the vertical layers
-# stay under a quarter used. M4 and M6 carry the long horizontal wires, so
-# they keep 90% of their tracks for the global router.
+# while the vertical layers stay under a quarter used. The grid staggers those
+# stacks (pdn.tcl). M4 and M6 carry the long horizontal wires, so they keep
+# 90% of their tracks for the global router.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
-global_route -allow_congestion -congestion_report_file $report_dir/5_route_congestion_first.rpt
-set first_overflow [overflow_edges $report_dir/5_route_congestion_first.rpt]
+set first_overflow [global_route_counted $report_dir/5_route_congestion_first.rpt]
 estimate_parasitics -global_routing
 
 # The reference register of the port budgets is picked again on globally
@@ -98,8 +101,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -allow_congestion -congestion_report_file $report_dir/5_route_congestion.rpt
-set overflow [overflow_edges $report_dir/5_route_congestion.rpt]
+set overflow [global_route_counted $report_dir/5_route_congestion.rpt]
 estimate_parasitics -global_routing
 set repaired_setup [worst_slack -max -corner ss]
 set repaired_hold [worst_slack -min -corner ff]
