@@ -208,7 +208,7 @@ EQUIV_LIB_FILES = $(call liberty_set,LVT RVT SLVT)
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # every step runs, and the last line counts them; the function checks run beside the flow
-CI_STEPS = model-test case-check place check check-faults equiv
+CI_STEPS = model-test case-check mutant-proof place check check-faults equiv
 
 ci:
 	@mkdir -p $(LOG_DIR)
