@@ -44,6 +44,7 @@ proc buffer_tree {net {through_gates 0}} {
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set port_buffers 0
+set held_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
@@ -58,6 +59,15 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$direct} {
+    # a buffer or inverter that placement's repair put at the port stands in
+    # for the port buffer, and is held so that later repair keeps it
+    foreach iterm [$net getITerms] {
+      set facing [expr {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {$facing} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+        incr held_buffers
+      }
+    }
     continue
   }
   set pin_box [$bterm getBBox]
@@ -68,7 +78,7 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 detailed_placement
-puts "cts: $port_buffers ports buffered at their pins"
+puts "cts: $port_buffers ports buffered at their pins, $held_buffers buffers from placement held at ports"
 
 # scan enable tree
 # The enable is constant in the functional constraints, so repair would see
