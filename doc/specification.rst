@@ -458,7 +458,7 @@ review) changed ``bds_dispatch``, ``bds_dm_input``, ``bds_enumerator``,
 level-16 read-cycle goal over every CORESET type then changed ``bds_reg_order``
 (groups of up to six list entries a cycle, also across runs), ``bds_assembler``
 (the read-ahead ring) and ``bds_lane`` (read registers fed from the ring),
-run r08. The outline stayed as frozen, and the placed design of run r10 takes 62.7%
+run r08. The outline stayed as frozen, and the placed design of run r14 takes 62.8%
 instead of 56.2%.
 
 The outline was fixed at freeze from the placed design of run r03 after the

@@ -163,3 +163,34 @@ runs compare their main figures with it.
      - 0
      - 14,976
      - 89,416
+   * - `r12 <r12_mutant107.rst>`_
+     - b930507 (proof), c4610ae (list builder)
+     - proof of mutant 107
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `r13 <r13_grid_stacks.rst>`_
+     - 4b3c445
+     - ``make signoff`` from an empty build, SIGNOFF FAIL on a port buffer
+     - +33.2 (+39.3 sign-off)
+     - 0
+     - +10.0 (+8.9 sign-off)
+     - 0 at first, 2 after repair
+     - 0
+     - 15,114
+     - 91,503
+   * - `r14 <r13_grid_stacks.rst>`_
+     - 8457e0f
+     - ``make signoff`` from an empty build, SIGNOFF OPEN on the read-cycle
+       goal
+     - +47.8 (+68.9 sign-off)
+     - 0
+     - +10.8 (+10.2 sign-off)
+     - 0 at first, 1 after repair
+     - 0
+     - 15,177
+     - 91,417
