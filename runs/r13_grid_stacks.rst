@@ -204,8 +204,13 @@ Not done or still open
   was planned. The edge lies over bank 3, where the wires
   from the channel of banks 2 and 3 cross the SRAM on M6. Keeping logic out
   of the channels moved such edges between SRAMs or into the window band.
-* The DRC deck checked 80 of the 400 windows in r13 and in r14. The
-  additional draw on r14's GDS is reported below if it finished in time.
+* The DRC deck checks 80 of the die's 400 windows a draw. On r14's GDS,
+  ``signoff run signoff/seremban_bds.toml --only drc --seed 1 -j 2`` ran
+  beside the run's own draw, with an output folder of its own, and passed
+  (``PASS  drc  3 of 3 items passed, 2920 s``). The two draws checked 134
+  windows (``runs/r14_signoff/drc_windows.txt``, written by
+  ``flow/drc_windows.py``), and the other 266 were not checked on this
+  layout. r10's three draws had reached 176 windows of the earlier grid.
 * The staggered stacks were judged by the router's own checks and by the
   sign-off command's grid, routing, DRC and IR checks. No separate check
   of the stack geometry was written.
