@@ -194,3 +194,14 @@ runs compare their main figures with it.
      - 0
      - 15,177
      - 91,417
+   * - `r15 <r15_gcell_edges.rst>`_
+     - b98fe53 with trial changes, none landed
+     - trial layouts to GDS and placement draws, no sign-off
+     - +24.9 (stack columns on gcell edges)
+     - 0
+     - +12.0
+     - 5 at first, 11 after repair; 0 to 11 after repair over six draws of
+       two grids
+     - 0
+     - 15,220
+     - 91,440
