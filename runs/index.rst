@@ -205,3 +205,13 @@ runs compare their main figures with it.
      - 0
      - 15,220
      - 91,440
+   * - `r16 <r16_mutant28.rst>`_
+     - 29a1d3d with the proof's changes
+     - proof of mutant 28 by k-induction, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,5 +1,5 @@
 r15: the last global-route edge, and stack columns on gcell edges
-================================================================
+=================================================================
 
 Run r14 started detailed routing with one gcell edge over the adjusted
 capacity, after the repair on global routes (none at the first global

@@ -15,6 +15,7 @@ module reg_order_miter (
   input logic [6:0]      list_addr
 );
 
+  localparam logic [2:0] IDLE = 3'd0;
   localparam logic [2:0] PREPARE = 3'd2;
   localparam logic [2:0] MODULO = 3'd3;
   localparam logic [2:0] WALK = 3'd6;
@@ -86,7 +87,6 @@ module reg_order_miter (
         && gold.next_length_q[r] == mutant.next_length_q[r]
         && gold.next_offset_q[r] == mutant.next_offset_q[r]
         && gold.next_phase_q[r] == mutant.next_phase_q[r]
-        && gold.e2_cce_q[r] == mutant.e2_cce_q[r]
         && gold.e2_bank_q[r] == mutant.e2_bank_q[r];
     end
     for (int b = 0; b < 8; b++) begin
@@ -114,6 +114,20 @@ module reg_order_miter (
       && gold.left_q == mutant.left_q;
   end
 
+  // A per_cce_q of 0, which only power-up gives, changes bundle_cce in mutant 28. With e1_valid_q
+  // also set at power-up, the reset cycle loads e2_cce_q from it, but nothing reads e2_cce_q
+  // before the next group loads it again.
+  logic per_cce_set;
+  logic entries_alike;
+
+  always_comb begin
+    per_cce_set = gold.per_cce_q != 2'd0;
+    entries_alike = 1'b1;
+    for (int r = 0; r < 6; r++) begin
+      entries_alike = entries_alike && gold.e2_cce_q[r] == mutant.e2_cce_q[r];
+    end
+  end
+
   // setup registers in the states that read them
   logic setup_read;
   logic setup_loaded;
@@ -135,7 +149,7 @@ module reg_order_miter (
   always_comb begin
     if (!started) begin
       assume (!rst_n);
-      assume (alike && prepared_alike && split_alike);
+      assume (alike && prepared_alike && split_alike && entries_alike);
     end
   end
 
@@ -154,6 +168,12 @@ module reg_order_miter (
     end
     if (started && gold.state_q == WALK) begin
       assert (split_alike);
+    end
+    if (started && (gold.state_q != IDLE || gold.e1_valid_q)) begin
+      assert (per_cce_set);
+    end
+    if (started && gold.e2_valid_q) begin
+      assert (entries_alike);
     end
   end
 
