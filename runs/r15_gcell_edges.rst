@@ -192,3 +192,24 @@ many edges after repair as r14's columns. Choosing the one draw that gave
 none would pick a placement by luck, not mend a cause, so it was not done.
 The edge is over the adjusted capacity only: the router reported free tracks
 on it, and the detailed router left no marker.
+
+DRC draws
+---------
+
+The DRC deck checks 80 of the die's 400 windows a draw. On the layout built
+again here, whose GDS comes from the same files as r14's, draws 2 to 5 ran
+one by one with their own output folders, for example::
+
+   signoff run signoff/seremban_bds.toml --only drc --seed 2 -j 4 --out DIR
+
+Each passed::
+
+   --seed 2  PASS  drc  3 of 3 items passed, 1767 s
+   --seed 3  PASS  drc  3 of 3 items passed, 2279 s
+   --seed 4  PASS  drc  3 of 3 items passed, 1862 s
+   --seed 5  PASS  drc  3 of 3 items passed, 1864 s
+
+With the run's own draw and ``--seed 1`` of r14, the six draws checked 241
+of the 400 windows (``runs/r14_signoff/drc_windows.txt``). The other 159
+windows were not checked on this layout, and the SRAMs stay black boxes in
+every draw.
