@@ -116,10 +116,40 @@ The reading of mutant 28 as the compare of ``g`` equal to 1 rests on the
 structure of the command's netlist of mutants, whose names are not those of
 the RTL. The line-wide form, proved once, changes the other five passes too.
 
+Equivalence check
+-----------------
+
+The equivalence check was then tried on mutant 28 in the way of r09 and r12,
+on the module alone. A copy of the RTL with line 519 written as the script
+writes it, which differed from the original in that line alone, was
+synthesized with ``bds_reg_order`` as its top. Synthesis used the block's
+script, its SS libraries of LVT and SLVT cells and its register settings, so
+that registers keep their names and polarity, and it wrote its inner stages
+for the check. It took 4 s and gave 6,040 cells, 869 of them flip-flops. The
+netlist was checked against the unmutated RTL of the list builder from
+``rst_n`` held low for two cycles, with the registers free otherwise and the
+x of the reads past the array ends left open. The check ran at 4 threads with
+a budget of 900 s and had the synthesis stages as its only hints.
+
+It gave no answer, with exit code 2, after 707 s. Its search for a relation
+between the registers used up its share of the budget at 703 s without
+finding one, and it found no run from reset in which the two designs part.
+With the registers paired by name, the loads of entries 1 to 5 of
+``e2_cce_q`` differed in states with ``e1_valid_q`` at 1 and ``per_cce_q`` at
+0. That is the power-up state on which the first miter failed above, and
+which the changed miter rules out by its assertion on ``per_cce_q``. No such
+relation was given to the check. One run was made.
+
+As a check of the set-up, the unmutated list builder went through the same
+synthesis and the same check against the same RTL. It passed with exit code
+0 in 8 s, after 4 s of synthesis. The bad input of the proof was not run
+through the equivalence check, since the mutant gave no answer.
+
 Open
 ----
 
-* The equivalence check was not tried on mutant 28.
+* The equivalence check gave no answer on mutant 28, as on mutant 107. The
+  proof of both rests on the open tools alone.
 * Both bad inputs failed through the induction, not through a trace of the
   proof at the outputs. The outputs were seen to part only in the simulation.
 * The set-aside mutants 6, 8 and 95 still rest on the command's rule.
