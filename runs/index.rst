@@ -215,3 +215,14 @@ runs compare their main figures with it.
      -
      -
      -
+   * - `r17 <r17_rebuild.rst>`_
+     - 51c7773
+     - ``make signoff`` from an empty build on a replaced machine, SIGNOFF
+       OPEN on the read-cycle goal
+     - +47.8 (+68.9 sign-off)
+     - 0
+     - +10.8 (+10.2 sign-off)
+     - 0 at first, 1 after repair
+     - 0
+     - 15,177
+     - 91,417
