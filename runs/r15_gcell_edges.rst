@@ -197,8 +197,8 @@ DRC draws
 ---------
 
 The DRC deck checks 80 of the die's 400 windows a draw. On the layout built
-again here, whose GDS comes from the same files as r14's, draws 2 to 5 ran
-one by one with their own output folders, for example::
+again here, whose GDS comes from the same files as r14's, draws 2 to 8 ran
+with their own output folders, up to four side by side, for example::
 
    signoff run signoff/seremban_bds.toml --only drc --seed 2 -j 4 --out DIR
 
@@ -208,8 +208,13 @@ Each passed::
    --seed 3  PASS  drc  3 of 3 items passed, 2279 s
    --seed 4  PASS  drc  3 of 3 items passed, 1862 s
    --seed 5  PASS  drc  3 of 3 items passed, 1864 s
+   --seed 6  PASS  drc  3 of 3 items passed, 2023 s
+   --seed 7  PASS  drc  3 of 3 items passed, 2150 s
+   --seed 8  PASS  drc  3 of 3 items passed, 2170 s
 
-With the run's own draw and ``--seed 1`` of r14, the six draws checked 241
-of the 400 windows (``runs/r14_signoff/drc_windows.txt``). The other 159
+With the run's own draw and ``--seed 1`` of r14, the nine draws checked 280
+of the 400 windows (``runs/r14_signoff/drc_windows.txt``). The other 120
 windows were not checked on this layout, and the SRAMs stay black boxes in
-every draw.
+every draw. Run r17's own draw, on a third build from the same files, chose
+the same 80 windows as r14's, and its routed DEF and GDS equal those that
+these draws ran on (``runs/r17_rebuild.rst``).
