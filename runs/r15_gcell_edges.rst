@@ -174,6 +174,12 @@ the adjusted capacity, at the first global route and after repair.
      - 0
      - 1
 
+A step after repair that cut another 30% of the capacity in the gcells
+around each edge left over and routed again, up to three rounds, made r14's
+draw worse: 1 edge, then 3, 10 and 16, most of them at the west pin edge of
+bank 3, since the count is then taken against the lower capacity. It was
+stopped before detailed routing.
+
 The edges left after repair are one track over the adjusted capacity each,
 with free tracks, at places that change from draw to draw: over bank 3, in
 the channels between the SRAMs, below them, and in the lane and window band. Neither grid nor either way
