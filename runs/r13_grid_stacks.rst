@@ -208,10 +208,10 @@ Not done or still open
   ``signoff run signoff/seremban_bds.toml --only drc --seed 1 -j 2`` ran
   beside the run's own draw, with an output folder of its own, and passed
   (``PASS  drc  3 of 3 items passed, 2920 s``). The two draws checked 134
-  windows. Draws 2 to 8 ran later on the same layout built again from the
-  same files (``runs/r15_gcell_edges.rst``), and all nine draws together
-  checked 280 windows (``runs/r14_signoff/drc_windows.txt``, written by
-  ``flow/drc_windows.py``). The other 120 were not checked on this layout.
+  windows. Draws 2 to 14 ran later on the same layout built again from the
+  same files (``runs/r15_gcell_edges.rst``), and all 15 draws together
+  checked 301 windows (``runs/r14_signoff/drc_windows.txt``, written by
+  ``flow/drc_windows.py``). The other 99 were not checked on this layout.
   r10's three draws had reached 176 windows of the earlier grid.
 * The staggered stacks were judged by the router's own checks and by the
   sign-off command's grid, routing, DRC and IR checks. No separate check

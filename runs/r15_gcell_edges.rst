@@ -203,7 +203,7 @@ DRC draws
 ---------
 
 The DRC deck checks 80 of the die's 400 windows a draw. On the layout built
-again here, whose GDS comes from the same files as r14's, draws 2 to 8 ran
+again here, whose GDS comes from the same files as r14's, draws 2 to 14 ran
 with their own output folders, up to four side by side, for example::
 
    signoff run signoff/seremban_bds.toml --only drc --seed 2 -j 4 --out DIR
@@ -217,10 +217,19 @@ Each passed::
    --seed 6  PASS  drc  3 of 3 items passed, 2023 s
    --seed 7  PASS  drc  3 of 3 items passed, 2150 s
    --seed 8  PASS  drc  3 of 3 items passed, 2170 s
+   --seed 9  PASS  drc  3 of 3 items passed, 1715 s
+   --seed 10 PASS  drc  3 of 3 items passed, 1673 s
+   --seed 11 PASS  drc  3 of 3 items passed, 1665 s
+   --seed 12 PASS  drc  3 of 3 items passed, 1892 s
+   --seed 13 PASS  drc  3 of 3 items passed, 1906 s
+   --seed 14 PASS  drc  3 of 3 items passed, 1949 s
 
-With the run's own draw and ``--seed 1`` of r14, the nine draws checked 280
-of the 400 windows (``runs/r14_signoff/drc_windows.txt``). The other 120
-windows were not checked on this layout, and the SRAMs stay black boxes in
-every draw. Run r17's own draw, on a third build from the same files, chose
+With the run's own draw and ``--seed 1`` of r14, the 15 draws checked 301
+of the 400 windows (``runs/r14_signoff/drc_windows.txt``). The last six
+draws added only 21 windows, since the draws seldom fall on the windows
+over the SRAMs. Of the 99 windows never checked on this layout, 71 lie more
+than half over an SRAM, where the grid's SRAM stacks and the M5 to M7 wires
+across the SRAMs were therefore checked only in part. The SRAMs stay black
+boxes in every draw. Run r17's own draw, on a third build from the same files, chose
 the same 80 windows as r14's, and its routed DEF and GDS equal those that
 these draws ran on (``runs/r17_rebuild.rst``).

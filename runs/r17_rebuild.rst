@@ -38,6 +38,6 @@ Not done
 
 The DRC deck ran on its own draw of 80 windows, the same 80 as r14's own
 draw. Its routed DEF equals, line for line, that of the build on which draws
-2 to 8 ran (``runs/r15_gcell_edges.rst``), and KLayout's layout compare
+2 to 14 ran (``runs/r15_gcell_edges.rst``), and KLayout's layout compare
 found the two GDS files equal (the files differ only in bytes outside the
 layout, such as time stamps). No release was cut from this run.
