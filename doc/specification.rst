@@ -731,10 +731,24 @@ After the floorplan, every flop except the four reset synchronizer flops is
 swapped to ``SDFHx1_ASAP7_75t_L``. Its only output is QN, so every chain
 inverts at each stage, and the shift simulation expects that. Chains are
 stitched by location after the first global placement: 16 chains in ``clk``
-of about 850 flops each on ``scan_in[15:0]`` and ``scan_out[15:0]``, and one
+of about 1,170 flops each on ``scan_in[15:0]`` and ``scan_out[15:0]``, and one
 chain in ``reg_clk`` on ``scan_in[16]`` and ``scan_out[16]``. No chain ends on
-a synchronizer's first stage. A full load at 100 MHz takes about 8.5 us. A
+a synchronizer's first stage. A full load at 100 MHz takes about 11.7 us. A
 shift simulation pushes a pattern through every chain.
+
+The stitching reads the flops in a snake over bands of 16 rows, before the
+clock tree exists, so that successive flops of a chain often hang on
+different clock leaves, many of them behind different clock gates. A QN to
+SI link is a short wire, and where the next flop is clocked later than the
+one before it, shift misses hold at FF. In run r14, 8,020 of the block's
+10,647 hold buffers stood on such links. Once the tree is built, each chain
+therefore takes its flops in a new order: the flops on one clock leaf stand
+together, the leaves follow in the order in which the snake first reaches
+them, and within a leaf each next flop is the nearest one left. A chain keeps
+its flops, its length and its ends, and only the links between two leaves
+cross a clock skew; the 16 ``clk`` chains then run through about 1,800 runs
+of flops on one leaf in place of about 8,100. The links grow from about
+27,700 um to about 34,000 um in all.
 
 Threshold voltages
 ==================
