@@ -745,10 +745,12 @@ one before it, shift misses hold at FF. In run r14, 8,020 of the block's
 therefore takes its flops in a new order: the flops on one clock leaf stand
 together, the leaves follow in the order in which the snake first reaches
 them, and within a leaf each next flop is the nearest one left. A chain keeps
-its flops, its length and its ends, and only the links between two leaves
-cross a clock skew; the 16 ``clk`` chains then run through about 1,800 runs
-of flops on one leaf in place of about 8,100. The links grow from about
-27,700 um to about 34,000 um in all.
+its flops, its length, its first link and its last flop, whose path to the
+scan output may share a buffer with functional loads and is left as it is;
+only scan inputs are connected anew. Only the links between two leaves then
+cross a clock skew, and the chains run through about 1,800 runs of flops on
+one leaf in place of about 8,100. The links grow from about 27,700 um to
+about 34,200 um in all (``runs/r18_scan_order.rst``).
 
 Threshold voltages
 ==================

@@ -8,12 +8,14 @@
 # block's 10,600 hold buffers stood on such links (run r14), and the route
 # stage's hold repair put in 5,800 buffers just before the last global route.
 #
-# Each chain keeps its flops, its length and its ends, and takes them in a new
-# order: the flops on one clock leaf net stand together, and the leaves follow
-# one another in the order in which the snake first reaches them. Within a
-# leaf each next flop is the nearest one left, starting from the last flop of
-# the leaf before. Only the links between two leaves then cross a clock skew.
-# The last flop of a chain is still never the first stage of a synchronizer.
+# Each chain keeps its flops, its length, its first link and its last flop,
+# and takes the other flops in a new order: the flops on one clock leaf net
+# stand together, and the leaves follow one another in the order in which the
+# snake first reaches them. Within a leaf each next flop is the nearest one
+# left, starting from the last flop of the leaf before. Only the links between
+# two leaves then cross a clock skew. Only scan inputs are connected anew, and
+# no functional net changes: the path from the last flop to the scan output,
+# which may share a buffer with functional loads, stays as it is.
 
 source flow/scan_domains.tcl
 
@@ -85,7 +87,7 @@ proc scan_order_follow {net} {
   return [list $inputs $buffers]
 }
 
-# the pin or port on a flop's output net that leads to a scan output
+# the flop that drives a scan output, through buffers and inverters
 proc scan_order_tail {bterm} {
   set net [$bterm getNet]
   set element [list bterm $bterm]
@@ -165,10 +167,17 @@ foreach row $scan_order_rows {
   }
 
   # flops grouped by clock leaf, leaves in the order the snake reaches them
+  # The last flop stays last: its QN also feeds the scan output, often
+  # through a buffer that serves functional loads as well, so that path is
+  # left as it stands.
+  set last [lindex $members end]
+  if {[dict exists $first_stages [$last getName]]} {
+    error "scan_order: chain $chain ends on the synchronizer first stage [$last getName]"
+  }
   set leaves {}
   set groups [dict create]
   set previous_leaf ""
-  foreach flop $members {
+  foreach flop [lrange $members 0 end-1] {
     set leaf [[[$flop findITerm CLK] getNet] getName]
     if {$leaf ne $previous_leaf} {
       incr scan_order_links_before
@@ -178,6 +187,9 @@ foreach row $scan_order_rows {
       lappend leaves $leaf
     }
     dict lappend groups $leaf $flop
+  }
+  if {[[[$last findITerm CLK] getNet] getName] ne $previous_leaf} {
+    incr scan_order_links_before
   }
   set order {}
   set here [[lindex $members 0] getLocation]
@@ -202,15 +214,14 @@ foreach row $scan_order_rows {
       set left [lreplace $left $best $best]
     }
   }
-  set tail_index [expr {[llength $order] - 1}]
-  while {$tail_index >= 0 && [dict exists $first_stages [[lindex $order $tail_index] getName]]} {
-    incr tail_index -1
+  lappend order $last
+  set runs 1
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[[[[lindex $order $index] findITerm CLK] getNet] getName] ne [[[[lindex $order $index-1] findITerm CLK] getNet] getName]} {
+      incr runs
+    }
   }
-  if {$tail_index < 0} {
-    error "scan_order: chain $chain holds only synchronizer first stages"
-  }
-  set order [concat [lreplace $order $tail_index $tail_index] [list [lindex $order $tail_index]]]
-  incr scan_order_links_after [llength $leaves]
+  incr scan_order_links_after $runs
 
   # stitch again
   foreach flop $order {
@@ -229,19 +240,6 @@ foreach row $scan_order_rows {
     }
     set previous_location $location
   }
-  # a held port buffer is let go for the change of its input net alone
-  lassign $tail kind object
-  set held ""
-  if {$kind eq "iterm" && [[$object getInst] isDoNotTouch]} {
-    set held [$object getInst]
-    $held setDoNotTouch 0
-  }
-  $object disconnect
-  $object connect $previous_net
-  if {$held ne ""} {
-    $held setDoNotTouch 1
-  }
-
   # buffers and inverters that fed only the old links
   set pending $link_buffers
   set removed {}
