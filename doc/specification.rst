@@ -740,17 +740,11 @@ The stitching reads the flops in a snake over bands of 16 rows, before the
 clock tree exists, so that successive flops of a chain often hang on
 different clock leaves, many of them behind different clock gates. A QN to
 SI link is a short wire, and where the next flop is clocked later than the
-one before it, shift misses hold at FF. In run r14, 8,020 of the block's
-10,647 hold buffers stood on such links. Once the tree is built, each chain
-therefore takes its flops in a new order: the flops on one clock leaf stand
-together, the leaves follow in the order in which the snake first reaches
-them, and within a leaf each next flop is the nearest one left. A chain keeps
-its flops, its length, its first link and its last flop, whose path to the
-scan output may share a buffer with functional loads and is left as it is;
-only scan inputs are connected anew. Only the links between two leaves then
-cross a clock skew, and the chains run through about 1,800 runs of flops on
-one leaf in place of about 8,100. The links grow from about 27,700 um to
-about 34,200 um in all (``runs/r18_scan_order.rst``).
+one before it, shift misses hold at FF: in run r14, 8,020 of the block's
+10,647 hold buffers feed a scan input. An order by clock leaf after the tree
+took 60% of the hold buffers away but lowered neither the power nor the
+edges left over after global routing's repair, and was not kept
+(``runs/r18_scan_order.rst``, ``runs/r20_signoff.rst``).
 
 Threshold voltages
 ==================

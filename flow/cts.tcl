@@ -210,12 +210,6 @@ set tree_setup [worst_slack -max -corner ss]
 set tree_hold [worst_slack -min -corner ff]
 puts [format "cts: after the tree, setup at SS %.1f ps, hold at FF %.1f ps" $tree_setup $tree_hold]
 
-# scan chains in clock-leaf order
-source flow/scan_order.tcl
-estimate_parasitics -placement
-set ordered_hold [worst_slack -min -corner ff]
-puts [format "cts: scan chains in clock-leaf order, hold at FF %.1f ps" $ordered_hold]
-
 # timing repair
 # The SRAMs' 50 ps hold needs buffers at their inputs at FF. The hold margin
 # covers the typical-only SRAM view's 10% derate and what routing adds.
@@ -276,8 +270,6 @@ foreach line [list \
     [dict get $counts buffers]] \
   [format "scan enable tree: %d buffers before the tree, %d after repair" $scan_enable_buffers $scan_enable_kept] \
   [format "after the tree: setup at SS %.1f ps, hold at FF %.1f ps" $tree_setup $tree_hold] \
-  [format "scan chains in clock-leaf order: %d runs of flops on one leaf, %d before; hold at FF %.1f ps" \
-    $scan_order_links_after $scan_order_links_before $ordered_hold] \
   [format "setup at SS: WNS %.1f ps, TNS %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]] \
   [format "hold at FF: WNS %.1f ps, TNS %.1f ps (margin %d ps)" [worst_slack -min -corner ff] \
     [total_negative_slack -min -corner ff] $hold_margin] \

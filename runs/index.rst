@@ -226,3 +226,38 @@ runs compare their main figures with it.
      - 0
      - 15,177
      - 91,417
+   * - `r18 <r18_scan_order.rst>`_
+     - 131a48c to 16ce40c with trial changes; the scan order landed and
+       was taken out after r20
+     - probes of global routing, trial layouts to the route stage over up to
+       five draws, the landed scan order to GDS in a work copy
+     - +22.5 (scan order, r14's placement)
+     - 0
+     - +12.0
+     - 1 at first, 4 after repair; 0 to 8 after repair over the draws of
+       each trial
+     - 0
+     - 14,624
+     - 85,098
+   * - `r19 <r19_signoff.rst>`_
+     - 416c598
+     - ``make signoff`` from an empty build, SIGNOFF FAIL on the function
+       (first scan order)
+     - +29.6 (+42.4 sign-off)
+     - 0
+     - +11.3 (+11.9 sign-off)
+     - 2 at first, 1 after repair
+     - 0
+     - 14,649
+     - 84,974
+   * - `r20 <r20_signoff.rst>`_
+     - 16ce40c
+     - ``make signoff`` from an empty build, SIGNOFF OPEN on the read-cycle
+       goal; the scan order was then taken out again
+     - +22.5 (+35.6 sign-off)
+     - 0
+     - +12.0 (+12.8 sign-off)
+     - 1 at first, 4 after repair
+     - 0
+     - 14,624
+     - 85,098

@@ -8,7 +8,8 @@ finds that most of it is hold buffers on scan links, and changes the order of
 the scan chains (``flow/scan_order.tcl``, commit 416c598). It also records
 the trials of the global-route residue that did not land. Run r19 signed off
 the first version and failed on the function (``runs/r19_signoff.rst``); run
-r20 signs off the fixed one (``runs/r20_signoff.rst``).
+r20 signed off the fixed one, which was then taken out again
+(``runs/r20_signoff.rst``).
 
 All layouts here start from the synthesized netlist and floorplan of r14
 (commit 8457e0f's layout inputs, unchanged since) and ran in work copies at
@@ -224,12 +225,14 @@ Outcome
 -------
 
 The clock-leaf order of the scan chains landed for its hold buffers and
-cells (commit 416c598, and its fix after run r19), and run r20 signs it off.
-The route stage of that layout starts detailed routing with four gcell edges
-over the adjusted capacity, each one track over with free tracks, and no
-marker after detailed routing. Over twenty layouts
-and probes in r15 and here, the edges left after repair are one track over,
-in places that change from draw to draw: over the read-pin rows of banks 3
+cells (commit 416c598, and its fix after run r19), and run r20 signed it off
+with SIGNOFF OPEN on the read-cycle goal alone. Its route stage started
+detailed routing with four gcell edges over the adjusted capacity, it saved
+no power, and its setup margin on the default draw was 33 ps below r14's, so
+it was taken out again and r14's layout stays (``runs/r20_signoff.rst``).
+
+Over twenty layouts and probes in r15 and here, the edges left after repair
+are one track over, in places that change from draw to draw: over the read-pin rows of banks 3
 and 5, in the ring band and at the top of the lane band. The layout is close
 to the router's adjusted capacity in those three places at once, and no
 change tried here gave none in every draw. The item stays open.
