@@ -131,9 +131,10 @@ those databases (measurements, not layouts):
 
 None of them gave none in every draw, so none went into a layout. Halving
 the rail stacks would also have raised the drop, which r17 read at 0.74% on
-VDD. Tearing up the 15 nets through r14's edge and routing them again in an
-incremental session, three times, gave the same route and the same edge: the
-nets have pins on both sides of it.
+VDD. On r14's placement this probe's one edge lay at the top of the lane
+band (x = 64.98 um, y = 28.50 um), not over bank 3 as in the route stage.
+Tearing up the 15 nets through it and routing them again in an incremental
+session, three times, gave the same route and the same edge each time.
 
 Whole layouts from placement, with the chains in clock-leaf order, counted
 at the route stage (first global route / after repair), with setup and hold
@@ -177,9 +178,9 @@ stands for the landed version's, their function does not:
 
 The ring was moved west because the read data of all six banks cross bank 5
 and bank 3 in the rows of the SRAMs' read pins (the lowest 36.6 um of each
-SRAM, where ``rd_out`` leaves): r14's routed M6 carried 58 to 67 wires in
-each 6 um of height across bank 3 there, about 70% of its tracks, against
-about 25% higher up. A wire count puts the clusters' best place near
+SRAM, where ``rd_out`` leaves): across bank 3 there, r14's routed M6
+carried 58 to 67 wires in each 6 um of height, 62 to 71% of its tracks,
+against 13 to 44% in the 6 um bins above y = 104 um. A wire count puts the clusters' best place near
 x = 70 to 90 um, west of their centre at about 118 um.
 
 To tell margin from chance, the same global route alone was run with the M4
