@@ -181,8 +181,8 @@ and bank 3 in the rows of the SRAMs' read pins (the lowest 36.6 um of each
 SRAM, where ``rd_out`` leaves): across bank 3 there, r14's routed M6
 carried 58 to 67 wires in each 6 um of height, 62 to 71% of its tracks,
 against 13 to 44% in the 6 um bins above y = 104 um. A wire count puts the
-clusters' best place near
-x = 70 to 90 um, west of their centre at about 118 um.
+clusters' best place near x = 70 to 90 um, west of their centre at about
+118 um.
 
 To tell margin from chance, the same global route alone was run with the M4
 and M6 adjustments at 0.15 and 0.20 in place of 0.10 (edges, with where
