@@ -238,3 +238,31 @@ are one track over, in places that change from draw to draw: over the read-pin r
 and 5, in the ring band and at the top of the lane band. The layout is close
 to the router's adjusted capacity in those three places at once, and no
 change tried here gave none in every draw. The item stays open.
+
+DRC draws
+---------
+
+Six more draws of the DRC deck ran on r14's layout, in the main build, whose
+GDS equals r17's (``runs/r17_rebuild.rst``), two to four side by side, each
+with its own output folder::
+
+   signoff run signoff/seremban_bds.toml --only drc --seed 15 -j 3 --out DIR
+
+Each passed::
+
+   --seed 15 PASS  drc          3 of 3 items passed, 2408 s
+   --seed 16 PASS  drc          3 of 3 items passed, 2460 s
+   --seed 17 PASS  drc          3 of 3 items passed, 2052 s
+   --seed 18 PASS  drc          3 of 3 items passed, 2033 s
+   --seed 19 PASS  drc          3 of 3 items passed, 2604 s
+   --seed 20 PASS  drc          3 of 3 items passed, 2867 s
+
+With the run's own draw and ``--seed`` 1 to 14 (``runs/r15_gcell_edges.rst``),
+the 21 draws checked 309 of the 400 windows
+(``runs/r14_signoff/drc_windows.txt``, listed by ``flow/drc_windows.py``);
+these six added 8. Of the 91 windows never checked, 68 lie more than half
+over an SRAM, counted from the SRAMs' outlines on the grid of 25 x 16
+windows. In 21 draws 13 of the 81 such windows were drawn, against 296 of
+the 319 others: the command's draw seldom falls on the SRAMs, so more draws
+add little there.
+
