@@ -1,5 +1,5 @@
 r19: sign-off of the first clock-leaf scan order, which broke the function
-=========================================================================
+==========================================================================
 
 Run r19 is one ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` on a
 clean clone of commit 416c598, the first version of the clock-leaf scan
