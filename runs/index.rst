@@ -261,3 +261,14 @@ runs compare their main figures with it.
      - 0
      - 14,624
      - 85,098
+   * - `r23 <r23_router_rounds.rst>`_
+     - b98fe53 (r14's layout) with probe changes, none landed
+     - global routing alone on three placements after repair, with thinner
+       SRAM stacks and stricter adjustments
+     - not timed
+     - not timed
+     - not timed
+     - 1, 3 and 4 with r14's grid; 0 to 2 with thinner stacks
+     - not routed
+     - 15,177 (r14)
+     - 91,417 (r14)
