@@ -261,6 +261,16 @@ runs compare their main figures with it.
      - 0
      - 14,624
      - 85,098
+   * - `r22 <r22_mutants_sram.rst>`_
+     - bd6f373 with the proof's files
+     - proofs of mutants 8 and 95, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - `r23 <r23_router_rounds.rst>`_
      - b98fe53 (r14's layout) with probe changes, none landed
      - global routing alone on three placements after repair, with thinner
