@@ -261,6 +261,17 @@ runs compare their main figures with it.
      - 0
      - 14,624
      - 85,098
+   * - `r21 <r21_release.rst>`_
+     - d4fd198
+     - ``make signoff`` from an empty build, SIGNOFF OPEN on the read-cycle
+       goal; release 1.1
+     - +47.8 (+68.9 sign-off)
+     - 0
+     - +10.8 (+10.2 sign-off)
+     - 0 at first, 1 after repair
+     - 0
+     - 15,177
+     - 91,417
    * - `r22 <r22_mutants_sram.rst>`_
      - bd6f373 with the proof's files
      - proofs of mutants 8 and 95, no layout
@@ -282,3 +293,13 @@ runs compare their main figures with it.
      - not routed
      - 15,177 (r14)
      - 91,417 (r14)
+   * - `r24 <r21_release.rst>`_
+     - d4fd198
+     - sign-off with ``--release`` on r21's build
+     - +68.9 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 1 after repair
+     - 0
+     - 15,177
+     - 91,417
