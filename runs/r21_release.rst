@@ -62,11 +62,28 @@ all 19 within their tolerance. Its mutation check again kept mutant 107 as the
 one survivor of the control draw. The lock check printed N/A in the clone,
 which stands outside the project's workplace; CI compares it.
 
+DRC draws
+---------
+
+The DRC deck ran on its own draw of 80 windows, the same 80 as r14's and
+r17's own draws. Four more draws, ``signoff run signoff/seremban_bds.toml
+--only drc --seed N -j 4`` for N from 21 to 24, each with an output folder of
+its own, ran on the GDS of the project's build, which KLayout's layout compare
+found equal to r21's. Three ran at once::
+
+   PASS  drc          3 of 3 items passed, 1852 s     (--seed 21)
+   PASS  drc          3 of 3 items passed, 1916 s     (--seed 22)
+   PASS  drc          3 of 3 items passed, 1878 s     (--seed 23)
+   PASS  drc          3 of 3 items passed, 1883 s     (--seed 24)
+
+They added 3 windows to ``runs/r14_signoff/drc_windows.txt``, which now
+lists 312 of the 400 windows as checked with no judged marker. Of the 88
+windows left, 67 lie more than half over the SRAMs, and only 14 of the 81
+such windows have been drawn in the 25 draws.
+
 Not done
 --------
 
-The DRC deck ran on its own draw of 80 windows, the same 80 as r14's and
-r17's own draws. No further ``--seed`` draw ran on r21's GDS; the 309
-windows of ``runs/r14_signoff/drc_windows.txt`` were checked on the GDS that
-r21 repeats. Global routing started detailed routing with 1 edge over the
-adjusted capacity, as in r14 (``runs/r23_router_rounds.rst``).
+Global routing started detailed routing with 1 edge over the adjusted
+capacity, as in r14 (``runs/r23_router_rounds.rst``). The SRAMs are black
+boxes in DRC and LVS.
