@@ -1,18 +1,27 @@
 from functools import lru_cache
 
 
+def row_weight(coreset):
+    """Bank step between interleaver rows: b - 1 for b bundles in a CCE, and 3 for bundles of 3
+    with R = 6, where a step of 1 put REGs 0, 4 and 7 of a level-16 list in one bank."""
+    bundle = coreset.bundle if coreset.interleaved else 6
+    if bundle == 3 and coreset.ilv_size == 6:
+        return 3
+    return 6 // bundle - 1
+
+
 def reg_bank(coreset, bundle_index, symbol, offset):
     """Bank of a REG from its bundle's interleaver column c and row r, its symbol and its offset
-    in the bundle within that symbol: (u (c + (b - 1) r) + offset + 6/D symbol) mod 6, with u
-    REGs of the bundle in each symbol and b bundles in a CCE. Without interleaving a bundle is a
-    whole CCE, c is the CCE and r is 0."""
+    in the bundle within that symbol: (u (c + w r) + offset + 6/D symbol) mod 6, with u REGs of
+    the bundle in each symbol and w the row weight. Without interleaving a bundle is a whole CCE,
+    c is the CCE and r is 0."""
     bundle = coreset.bundle if coreset.interleaved else 6
     per_symbol = bundle // coreset.duration
     if coreset.interleaved:
         column, row = divmod(bundle_index, coreset.ilv_size)
     else:
         column, row = bundle_index, 0
-    return (per_symbol * (column + (6 // bundle - 1) * row) + offset
+    return (per_symbol * (column + row_weight(coreset) * row) + offset
             + symbol * (6 // coreset.duration)) % 6
 
 

@@ -1,4 +1,5 @@
 from bds_model import Coreset, build_cycles, read_cycles, read_windows, reg_bank, reg_list
+from reg_order import row_weight
 
 
 def test_design_review_interleaver():
@@ -52,6 +53,18 @@ def test_interleaver_rows_spread_banks():
     regs = reg_list(Coreset(48, 0, 3, 0, True, 3, 6, 0), 16, 0)
     assert [cce for cce, _, _, _ in regs[:6]] == [0, 3, 6, 9, 12, 15]
     assert [bank for _, bank, _, _ in regs[:6]] == [0, 1, 2, 3, 4, 5]
+
+
+def test_row_weight_three_symbols_bundles_of_three():
+    # 3 symbols, bundles of 3, R = 6, shift 39, N_CCE 96: with a row weight of 1 bank 5 held list
+    # entries 0, 4 and 7 of the candidate at CCE 64, which then took 28 read cycles
+    coreset = Coreset(96, 0, 3, 0, True, 3, 6, 39)
+    regs = reg_list(coreset, 16, 64)
+    assert [bank for _, bank, _, _ in regs[:8]] == [1, 0, 1, 2, 3, 4, 4, 5]
+    banks = [bank for _, bank, _, _ in regs]
+    assert read_cycles(banks, read_windows(1728, 512, 0), built=build_cycles(coreset, 16, 64)) == 27
+    assert [row_weight(Coreset(96, 0, 3, 0, True, 3, size, 0)) for size in (2, 3, 6)] == [1, 1, 3]
+    assert [row_weight(Coreset(96, 0, 1, 0, True, bundle, 6, 0)) for bundle in (2, 6)] == [2, 0]
 
 
 def test_every_cce_has_six_banks():

@@ -212,6 +212,13 @@ module bds_reg_order (
     end
   end
 
+  // bank step between interleaver rows
+  // bundles of 3 with six rows step by 3, since a step of 1 put three of the first eight list
+  // entries of some level-16 candidates in one bank
+  logic [1:0] row_weight;
+
+  assign row_weight = (per_cce_q == 2'd2 && radix_q == 3'd6) ? 2'd3 : per_cce_q - 2'd1;
+
   // each residue's run: its length, and the offset and bank phase of its first bundle
   logic [5:0] run_length [6];
   logic [2:0] run_offset [6];
@@ -226,7 +233,7 @@ module bds_reg_order (
       run_length[r] = 6'(span + 10'd1 - 10'(below[r]) - 10'(above[r]));
       run_offset[r] = below[r] ? 3'(r) + radix_q - res_lo_q : 3'(r) - res_lo_q;
       column_six = (below[r] && low_six == 3'd5) ? 3'd0 : low_six + 3'(below[r]);
-      turn_run = 5'(column_six) + 5'(r) * 5'(per_cce_q - 2'd1);
+      turn_run = 5'(column_six) + 5'(r) * 5'(row_weight);
       run_phase[r] = modulo_six(5'(modulo_six(turn_run)) * 5'(width_q));
     end
   end
@@ -252,7 +259,7 @@ module bds_reg_order (
     start_stays = filled_q[start_res] && (start_col <= start_last);
     start_inside = start_stays && (start_col > start_first);
     begin_res = start_stays ? start_res : successor[start_res];
-    start_turn = 5'(modulo_six_wide(start_col)) + 5'(start_res) * 5'(per_cce_q - 2'd1);
+    start_turn = 5'(modulo_six_wide(start_col)) + 5'(start_res) * 5'(row_weight);
     if (start_inside) begin
       begin_rest = 6'(start_last - start_col + 10'd1);
       begin_offset = 6'(multiply_radix(start_col, radix_q) + 10'(start_res) - {1'b0, first_block_q});
@@ -467,8 +474,8 @@ module bds_reg_order (
   end
 
   // the group's first bundle lies group radix blocks after the last group's, whose bank phase
-  // u (c + (b - 1) r) mod 6 it keeps, because u group = 6; u is the REGs of a bundle in a symbol,
-  // c and r its interleaver column and row, b the bundles of a cce
+  // u (c + w r) mod 6 it keeps, because u group = 6; u is the REGs of a bundle in a symbol,
+  // c and r its interleaver column and row, w the row weight
   always_ff @(posedge clk) begin
     if (emit) begin
       e1_offset_q <= offset_q;

@@ -383,8 +383,8 @@ def reg_order():
                         slot=rng.randrange(80), coreset_id=rng.randrange(12))
         occ = case.occasion(i % 2, shape, [css(0xFFFF, 3, 100, (0, 0, 0, 1, 1), cell_id=5)])
         case.controlled(occ, coreset_label(shape, 0))
-    # 3 symbols, bundles of 3, interleaver size 6, shift 0: three windows of the level-16
-    # candidate at CCE 0 need one bank twice
+    # 3 symbols, bundles of 3, interleaver size 6, shift 0: 15 windows of the level-16
+    # candidate at CCE 0 need one bank twice, which the ring reads ahead
     for i, (n_cce, shift) in enumerate([(48, 0), (96, 0)]):
         shape = coreset(n_cce, 3, True, 3, 6, shift=shift, slot=rng.randrange(80),
                         coreset_id=rng.randrange(12))
@@ -392,7 +392,7 @@ def reg_order():
         level16 = occ.candidates[0]
         windows = model.read_windows(level16["e"], level16["n"], level16["mode"])
         banks = [bank for _, bank, _, _ in level16["regs"]]
-        assert model.window_costs(banks, windows).count(2) == 3
+        assert model.window_costs(banks, windows).count(2) == 15
         case.controlled(occ, coreset_label(shape, 0))
     return case
 
