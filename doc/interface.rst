@@ -172,7 +172,29 @@ of 3GPP TS 38.211, clause 7.3.2.2, and without interleaving c = x and r = 0.
 A bundle holds u = L_B / D REGs in each of the D symbols. The REG in symbol l
 (0 to D-1) at offset e (0 to u-1, in frequency) within its bundle is numbered
 
-    n = (u (c + (6 / L_B - 1) r) + e + l 6/D) mod 6
+    n = (u (c + w r) + e + l 6/D) mod 6
+
+The row weight w is 6 / L_B - 1, except with L_B = 3 and R = 6, where it
+is 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L_B
+     - R
+     - w
+   * - 2
+     - 2, 3 or 6
+     - 2
+   * - 3
+     - 2 or 3
+     - 1
+   * - 3
+     - 6
+     - 3
+   * - 6
+     - 2, 3 or 6
+     - 0
 
 Every CCE then has its six REGs in six different banks, for every legal
 interleaver and shift. Bundles that follow each other in frequency within one

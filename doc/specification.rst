@@ -377,15 +377,26 @@ largest undisturbed and the largest of all counts.
 
 The reference model counts the ring cycle by cycle, with the list builder's
 write cycles, and gives the RTL's count exactly in every bench occasion that
-checks it. With 16 entries a level-16 candidate takes 27 read cycles in 20 of
-the 21 CORESET types. With 3 symbols, bundles of 3 and R = 6 it takes 28 at
-first CCE 64 and shift index 39 (N_CCE 96): bank 5 holds REGs 0, 4 and 7 of
-the list, so the second window leaves two cycles after the first when
-nothing was read ahead. That is a listed miss of the throughput figure. A
-reader that took one window at a time, and read a window again where two of
-its REGs shared a bank, needed up to 36. The ring size was chosen from the
-model: 14 entries give 28 and 43 with the demapper streaming, 16 give 28 and
-35.
+checks it. With 16 entries a level-16 candidate takes 27 read cycles in every
+one of the 21 CORESET types, at every first CCE and shift index, for every
+legal N_CCE from 16 to 128. The ring size was chosen from the model: 14
+entries give 28 and 43 with the demapper streaming, 16 give 28 and 35, with
+the row weight of 1 that 3-symbol CORESETs with bundles of 3 and R = 6 had
+then.
+
+That row weight is now 3 (Seremban-BDS interface, section REG numbering
+within a CCE). With a weight of 1, bank 5 held list entries 0, 4 and 7 of
+the level-16 candidate at first CCE 64 and shift index 39 (N_CCE 96), so its
+second window left two cycles after the first when nothing had been read
+ahead, and it took 28 read cycles. The same bank conflict gave 28 at some
+first CCE and shift for every N_CCE from 33 up. A weight of 3 keeps the two
+bundles of a CCE, which stand in adjacent rows of one column, three banks
+apart. It makes more windows need one bank twice (15 of the 27 windows of
+the candidate at CCE 0 with shift 0, against 3), which the ring reads ahead,
+and a reader that took one window at a time would need up to 45 read cycles
+in this type, against 36 with a weight of 1. Neither weight gives 27 in all
+three interleaver sizes of this mapping, since a weight of 3 gives 28 with
+R = 2.
 
 Demapper writes stretch these counts. With the demapper writing one beat a
 cycle into the other buffer, through the six banks in turn, a level-16
