@@ -14,7 +14,7 @@ limit=1800
 # the line of each mutant, split around its mutated part
 case $mutant in
   107)
-    line=380
+    line=387
     before='if ('
     part='state_q == SCALE'
     after=') begin'
@@ -23,7 +23,7 @@ case $mutant in
   28)
     # The mutant changes one of the six compares that the loop over g unrolls to, the one
     # of bundle_cce[1], so the label 2'd0 is added for g == 1 alone.
-    line=519
+    line=526
     before=''
     part="2'd2"
     after=": bundle_cce[g] = first_cce_offset + 4'(ahead >> 1);"
