@@ -174,8 +174,7 @@ A bundle holds u = L_B / D REGs in each of the D symbols. The REG in symbol l
 
     n = (u (c + w r) + e + l 6/D) mod 6
 
-The row weight w is 6 / L_B - 1, except with L_B = 3 and R = 6, where it
-is 3.
+with the row weight w of the table below.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +197,9 @@ is 3.
 
 Every CCE then has its six REGs in six different banks, for every legal
 interleaver and shift. Bundles that follow each other in frequency within one
-interleaver row take consecutive groups of banks, so a read window seldom
-needs one bank twice. Without interleaving the number is
+interleaver row take consecutive groups of banks. With L_B = 3 and R = 6 many
+read windows still need one bank twice, and the assembler reads those REGs
+ahead. Without interleaving the number is
 (j 6/D + l 6/D + k) mod 6, with k the rank of the REG in frequency among the
 REGs of CCE j in symbol l, and for D = 1 it is simply k.
 

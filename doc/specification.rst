@@ -265,8 +265,9 @@ interleaver's columns and rows, so that bundles adjacent in frequency within
 one interleaver row, and consecutive CCEs of a CORESET without interleaving,
 take consecutive banks. A numbering by CCE alone put the first REGs of CCEs 0,
 3, 6 and 9 of a 3-symbol CORESET with bundles of 3 and R = 6 in one bank, and
-its level-16 candidate took 96 read cycles; the numbering by column and row
-reads it in 30. Every write is a whole word, so the macro's write mask is
+its level-16 candidate took 96 read cycles with a reader of one window at a
+time. The numbering by column and row, with the read-ahead ring, reads it in
+27. Every write is a whole word, so the macro's write mask is
 not used.
 
 A demapper write always takes its bank's port. A read window that needs that
@@ -379,10 +380,9 @@ The reference model counts the ring cycle by cycle, with the list builder's
 write cycles, and gives the RTL's count exactly in every bench occasion that
 checks it. With 16 entries a level-16 candidate takes 27 read cycles in every
 one of the 21 CORESET types, at every first CCE and shift index, for every
-legal N_CCE from 16 to 128. The ring size was chosen from the model: 14
-entries give 28 and 43 with the demapper streaming, 16 give 28 and 35, with
-the row weight of 1 that 3-symbol CORESETs with bundles of 3 and R = 6 had
-then.
+legal N_CCE from 16 to 128. The ring size was chosen from the model. With
+the demapper idle and streaming, 14 entries give 29 and 43, and 16 give 27
+and 35.
 
 That row weight is now 3 (Seremban-BDS interface, section REG numbering
 within a CCE). With a weight of 1, bank 5 held list entries 0, 4 and 7 of

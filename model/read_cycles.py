@@ -1,4 +1,6 @@
+import sys
 from dataclasses import replace
+from multiprocessing import Pool
 
 from bds_model import LEVELS, Coreset, build_cycles, read_cycles, read_windows, reg_list, select_n
 from read_ahead import cycling_writes, ring_reader, window_reader
@@ -97,6 +99,38 @@ def ring_worst(coreset, entries):
     return idle, loaded
 
 
+def size_worst(job):
+    """Worst level-16 count with the demapper idle over every first CCE and shift of one mapping
+    at one N_CCE."""
+    coreset, n_cce = job
+    windows = read_windows(1728, 512, 0)
+    worst = 0
+    for shift in (range(min(275, 6 * n_cce // coreset.bundle)) if coreset.interleaved else [0]):
+        shifted = replace(coreset, n_cce=n_cce, shift=shift)
+        for first in range(0, n_cce - 15, 16):
+            banks = [bank for _, bank, _, _ in reg_list(shifted, 16, first)]
+            worst = max(worst, read_cycles(banks, windows, built=build_cycles(shifted, 16, first)))
+    return worst
+
+
+def sizes(processes):
+    """Worst level-16 count of each mapping over every legal N_CCE from 16 to 128."""
+    jobs = [(coreset, n_cce) for coreset in all_mappings() for n_cce in range(16, 129)
+            if not coreset.interleaved or 6 * n_cce % (coreset.bundle * coreset.ilv_size) == 0]
+    with Pool(processes) as pool:
+        counts = pool.map(size_worst, jobs, chunksize=4)
+    worst = {}
+    for (coreset, n_cce), count in zip(jobs, counts):
+        key = (coreset.duration, mapping_name(coreset))
+        if count > worst.get(key, (0, []))[0]:
+            worst[key] = (count, [n_cce])
+        elif count == worst[key][0]:
+            worst[key][1].append(n_cce)
+    for (duration, name), (count, sizes_at) in worst.items():
+        print(f"D {duration}, {name}: worst {count}, reached at {len(sizes_at)} sizes from N_CCE "
+              f"{sizes_at[0]} to {sizes_at[-1]}")
+
+
 def table_row(cells):
     return "\n".join(f"   {'*' if i == 0 else ' '} - {cell}".rstrip() for i, cell in enumerate(cells))
 
@@ -159,4 +193,7 @@ several ring sizes, idle and loaded as above. The RTL has 16.""")
 
 
 if __name__ == "__main__":
-    main()
+    if len(sys.argv) > 1 and sys.argv[1] == "--sizes":
+        sizes(int(sys.argv[2]) if len(sys.argv) > 2 else 4)
+    else:
+        main()
