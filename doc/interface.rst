@@ -203,6 +203,15 @@ ahead. Without interleaving the number is
 (j 6/D + l 6/D + k) mod 6, with k the rank of the REG in frequency among the
 REGs of CCE j in symbol l, and for D = 1 it is simply k.
 
+Release 1.1 (``ID`` 0x42445301) numbered every mapping with w = 6/L_B - 1,
+which is 1 for L_B = 3 and R = 6. The block with ``ID`` 0x42445302 takes
+w = 3 there, and the other mappings are unchanged. The block never checks the
+bank that a beat carries, so a demapper that numbers such a CORESET by the
+older rule writes REGs into banks from which the row assembler does not read
+them, and every candidate of that CORESET is decoded from wrong LLRs with no
+error reported. The demapper must number REGs by the rule of the ``ID`` that
+it reads.
+
 Beat handling
 ~~~~~~~~~~~~~
 
@@ -251,7 +260,7 @@ Global registers
    * - 0x000
      - ``ID``
      - R
-     - 31:0 constant 0x42445301
+     - 31:0 constant 0x42445302
    * - 0x001
      - ``DRAIN``
      - RW

@@ -364,7 +364,7 @@ module bds_regs (
   always_comb begin
     global_word = '0;
     case (offset)
-      8'h00: global_word = 32'h42445301;
+      8'h00: global_word = 32'h42445302;
       8'h01: global_word = {16'd0, drain_q};
       8'h02: global_word = {24'd0, tripped, draining, active, filled, arm_q};
       8'h04: global_word = {16'd0, count_q[0]};

@@ -68,7 +68,7 @@ module seremban_bds_tb;
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_STATUS = 10'h002;
   localparam logic [9:0] ADDR_L16 = 10'h00E;
-  localparam logic [31:0] ID_VALUE = 32'h4244_5301;
+  localparam logic [31:0] ID_VALUE = 32'h4244_5302;
 
   // ports
   logic         clk = 1'b0;

@@ -26,7 +26,7 @@ SIZE_CODE = {2: 0, 3: 1, 6: 2}
 STATUS = 0x002
 DRAIN = 0x001
 ID = 0x000
-ID_VALUE = 0x42445301
+ID_VALUE = 0x42445302
 CNT_DROPPED_BEATS = 0x004
 CNT_DROPPED_OCCASIONS = 0x006
 L16_READS = 0x00E
@@ -355,7 +355,7 @@ def coreset_label(shape, first_cce):
 
 
 MAPPINGS = [(1, False, 6, 2), (1, True, 2, 3), (1, True, 6, 2), (2, False, 6, 2), (2, True, 2, 6),
-            (2, True, 6, 3), (3, False, 6, 2), (3, True, 3, 2), (3, True, 6, 6)]
+            (2, True, 6, 3), (3, False, 6, 2), (3, True, 3, 2), (3, True, 3, 6), (3, True, 6, 6)]
 
 
 def mixed_spaces(rng):
@@ -816,6 +816,9 @@ def stalls():
     rng = case.rng
     for i in range(6):
         duration, interleaved, bundle, size = MAPPINGS[rng.randrange(len(MAPPINGS))]
+        if i == 0:
+            # the mapping numbered with a row weight of 3, under back-pressure and demapper writes
+            duration, interleaved, bundle, size = 3, True, 3, 6
         shape = coreset(rng.choice((24, 48, 72, 96, 120)), duration, interleaved, bundle, size,
                         shift=rng.randrange(275) if interleaved else 0, slot=rng.randrange(80),
                         coreset_id=rng.randrange(12))
