@@ -9,8 +9,11 @@ source flow/lanes.tcl
 source flow/ring.tcl
 
 # placement density from the target utilization
-# Bins may fill to ten points over the core's target, which leaves the rows
-# room for repair and the clock tree where the logic clusters.
+# Bins may fill to six points over the core's target, which leaves the rows
+# room for repair and the clock tree where the logic clusters. At ten points
+# the bottom of the ring regions and the top of the lane columns packed to
+# about 90% in some placements, and the route then started with dozens of
+# gcell edges over the adjusted capacity there.
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -24,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 set row_utilization [expr {$cell_area / $row_area}]
-set placement_density [expr {max($target_utilization + 0.10, $row_utilization + 0.05)}]
+set placement_density [expr {max($target_utilization + 0.06, $row_utilization + 0.05)}]
 puts [format "place: cells %.1f um2 in %.1f um2 of rows (%.1f%%), density %.3f" \
   $cell_area $row_area [expr {100.0 * $row_utilization}] $placement_density]
 
