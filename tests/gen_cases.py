@@ -783,6 +783,36 @@ def workload():
         shape = coreset(32, 1, i == 1, 6, 2, shift=5 * i, slot=9)
         occ = case.occasion(i % 2, shape, [uss(0x0F0F, 3, 90, (0, 0, 1, 0, 1), cell_id=322)])
         case.controlled(occ, coreset_label(shape, occ.candidates[0]["first_cce"]))
+    # back-to-back occasions of every mapping, whose beats refuse ring reads in every bank and at
+    # every ring entry; a refused read must be repeated, not taken as read
+    shapes = [coreset(96, duration, interleaved, bundle, size,
+                      shift=rng.randrange(275) if interleaved else 0, slot=rng.randrange(80),
+                      coreset_id=rng.randrange(12))
+              for duration, interleaved, bundle, size in MAPPINGS]
+    occasions = []
+    for k in range(10):
+        spaces = [uss(rng.randrange(1, 0xFFF0), 3, rng.randrange(12, 141), (0, 0, 1, 2, 2),
+                      cell_id=rng.randrange(1 << 16), n_ci=rng.randrange(8))]
+        occasions.append(case.occasion(k % 2, shapes[k], spaces, passes=lambda k: k == 2))
+    for buffer in (0, 1):
+        occ = occasions[buffer]
+        for addr, value in case.config_writes(occ):
+            case.write(addr, value)
+        case.arm(occ)
+        case.pending[buffer] = occ
+    case.host.append("waitdrain")
+    go = case.signal()
+    case.host.append(f"signal {go}")
+    case.dm.append(f"dwait {go}")
+    for occ in occasions:
+        case.beats(occ.beats)
+    for occ in occasions[2:]:
+        case.release(case.pending[occ.buffer])
+        for addr, value in case.config_writes(occ):
+            case.write(addr, value)
+        case.arm(occ)
+        case.pending[occ.buffer] = occ
+    case.release_all()
     return case
 
 
