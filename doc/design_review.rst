@@ -344,3 +344,95 @@ read enables, the captures and the ring states; back-pressure on the row bus;
 and the model's table, which regenerates to the same file. A found-DCI abort
 during level-16 reads and ``clk`` resets other than those of ``+test=resets``
 were not tried.
+
+The runs named for A2 did not refuse a read of every ring entry in every bank.
+In r28's mutation check, mutant 24, which lets one entry picked by one bank
+count a refused read as read, survived them. The workload now ends with ten
+back-to-back occasions of every mapping under demapper writes, which catch it
+(``runs/r28_release.rst``).
+
+Bank numbering review
+=====================
+
+The row weight of 3 for 3-symbol CORESETs with bundles of 3 and R = 6 changed
+the REG numbering of the interface, so a reviewer who had no part in it read
+the requirements and the changed sections of the interface and the
+specification, traced the RTL and the model, and ran cases of its own: the
+numbering rule against its own implementation of the interleaver of
+3GPP TS 38.211, clause 7.3.2.2, for every duration, bundle size, interleaver
+size and legal N_CCE from 1 to 128 at seven shifts (7,902 CORESETs, every CCE
+in six banks); the RTL list builder alone against the model in 129,960 builds
+of the changed mapping and 63,392 of the others, with the setup changed in
+the cycle after each build started (no mismatch, and 203,853 mismatches in
+10,000 builds with the old weight); the model's ``--sizes`` mode; and the
+bench with cases of this mapping under back-pressure (``rb_ready`` 20% to
+100%), the demapper at 30% to 100%, found-DCI aborts, the ``resets`` run
+with its CORESETs changed to this mapping, and 36 lone level-16 candidates
+chosen for the heaviest ring use, each giving 27 as the model does. Five
+findings came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - B1, the block cannot tell a demapper that follows release 1.1. The
+       block takes the bank of each beat from the demapper and computes
+       banks only for reads. At N_CCE 96 and shift 0, 384 of the 576 REGs
+       of such a CORESET change bank, and every CCE keeps six banks under
+       either rule, so no beat is dropped and no counter moves. A bench built
+       with the old weight against the new cases failed in ``reg_order``,
+       ``read_cycles`` and three of the reviewer's cases with wrong LLRs
+       (lane 0 read -27 where -11 was expected). ``ID`` still read
+       0x42445301.
+     - serious
+     - ``ID`` reads 0x42445302, and the interface (section REG numbering
+       within a CCE) and the integration note state the change against
+       release 1.1.
+     - ``+test=resets`` and ``+test=slow_host``, which read ``ID``
+   * - B2, the weight's decode (a compare of the bundle and interleaver
+       codes, then a multiplexer) lies on the list builder's phase registers,
+       the block's worst setup path in r10. Synthesized alone with estimated
+       port delays, the module's worst path to ``run_phase_q`` lost 10 to
+       107 ps against the old RTL, depending on the threshold voltages
+       offered. No layout had been timed after the change.
+     - minor
+     - None in the design. The layouts of the change were timed at
+       sign-off, and in r25 the worst setup path at SS ran through the
+       weight, from ``col_lo_q`` to ``run_phase_q``, with +53.8 ps.
+     - runs r25, r26 and r28, setup at SS after extraction
+   * - B3, the bench ran the changed mapping only in three controlled
+       occasions of levels 8 and 16, with no demapper traffic, no
+       back-pressure, no abort and beats in model order. The reviewer's
+       cases of that mapping all passed.
+     - minor
+     - The mixed occasions of ``reg_order`` include the mapping, and the
+       first occasion of ``stalls`` takes it, with shuffled beats, the
+       demapper at 60% and ``rb_ready`` at 55% with bursts.
+     - ``+test=reg_order``, ``+test=stalls``
+   * - B4, the README, the integration note, the specification's freeze
+       paragraph and the run records still described the state before the
+       change.
+     - minor
+     - All four were brought up to date with run r28.
+     - runs r25 and r28's records
+   * - B5, in this mapping the worst level-4 count rose from 11 to 12 read
+       cycles over every legal N_CCE, shift and first CCE, and the level-8
+       count fell from 16 to 14. The list builder writes runs of one bundle
+       here, two list entries a cycle, and a level-4 list ready at once
+       would take 8.
+     - none
+     - The specification sets no figure below level 16.
+     - the read-cycle table of the specification
+
+The reviewer also worked these cases through without a failure: illegal and
+reserved settings fall back to a weight of 0, which the interface leaves
+undefined; non-interleaved sets are forced to bundles of 6 by dispatch; the
+weight is used only after it is latched and feeds only bank phases, never
+list lengths or control; armed sets ignore writes; and the model's tests,
+which fail with the old weight. The ring's state at the moment of a ``clk``
+reset or abort with reads in flight, illegal N_CCE in this mapping and the
+loaded count at other N_CCE than 96 were not tried.

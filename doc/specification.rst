@@ -469,8 +469,11 @@ review) changed ``bds_dispatch``, ``bds_dm_input``, ``bds_enumerator``,
 level-16 read-cycle goal over every CORESET type then changed ``bds_reg_order``
 (groups of up to six list entries a cycle, also across runs), ``bds_assembler``
 (the read-ahead ring) and ``bds_lane`` (read registers fed from the ring),
-run r08. The outline stayed as frozen, and the placed design of run r14 takes 62.8%
-instead of 56.2%.
+run r08. The same goal then changed the row weight of the REG numbering of
+3-symbol CORESETs with bundles of 3 and R = 6 in ``bds_reg_order`` (run r25),
+and ``bds_regs`` reports the new numbering with a new ``ID`` (Seremban-BDS
+design review table, section Bank numbering review). The outline stayed as
+frozen, and the placed design of run r28 takes 62.9% instead of 56.2%.
 
 The outline was fixed at freeze from the placed design of run r03 after the
 scan swap, whose cells, taps and SRAMs take 20,032 um2. At 56% that asks for
@@ -606,7 +609,10 @@ selects before and the read selects after) goes into an inclusive region
 31 um tall over the column. Global placement places the rest of the logic
 around the fixed stacks and clusters. Left to itself it had made the ring
 one block west of the middle, and the wires from it to the lanes crowded the
-top of the lane band (run r08). The lane check on the routed database shows
+top of the lane band (run r08). Its density target is 0.62, six points over
+the target utilization. At 0.66 one netlist packed the bottom of the ring
+regions and the top of the lane columns to over 90%, and its route started
+with 64 gcell edges over the adjusted capacity (run r26). The lane check on the routed database shows
 every lane register inside its lane's column and every ``rb_data`` pin within
 its lane's span.
 
@@ -751,8 +757,8 @@ The stitching reads the flops in a snake over bands of 16 rows, before the
 clock tree exists, so that successive flops of a chain often hang on
 different clock leaves, many of them behind different clock gates. A QN to
 SI link is a short wire, and where the next flop is clocked later than the
-one before it, shift misses hold at FF: in run r14, 8,020 of the block's
-10,647 hold buffers feed a scan input. An order by clock leaf after the tree
+one before it, shift misses hold at FF: in run r28, 7,669 of the block's
+9,322 hold buffers lead to a scan input. An order by clock leaf after the tree
 took 60% of the hold buffers away but lowered neither the power nor the
 edges left over after global routing's repair, and was not kept
 (``runs/r18_scan_order.rst``, ``runs/r20_signoff.rst``).
