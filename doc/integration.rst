@@ -8,14 +8,59 @@ on a 512-bit row bus along its south edge, takes their results and the host's
 register port on its east edge, and holds six SRAMs along its north edge. The
 modem carries one instance.
 
-Every figure names its run. The figures come from run r21, one
-``make signoff`` on a clean clone of commit d4fd198 with an empty build
-folder. Its layout inputs equal those of runs r14 and r17, its routed DEF
-equals r17's byte for byte, and release 1.1 is cut from it. The few figures
-measured only on the views of run r10 (release 1.0, commit 00a51e5) or on
-the earlier layout of run r06 say so, because their checks were not repeated
-on r21. The tables of pins are generated from r21's routed database and are
-rewritten by ``make integration-tables``.
+Every figure names its run. The figures come from run r28, one
+``make signoff`` on a clean clone of commit 1fafbdf with an empty build
+folder, and release 1.2 is cut from it. The few figures measured only on the
+views of run r10 (release 1.0, commit 00a51e5) or on the earlier layout of
+run r06 say so, because their checks were not repeated on r28. The tables of pins are generated from r28's routed database
+and are rewritten by ``make integration-tables``.
+
+Change against release 1.1
+--------------------------
+
+Release 1.2 numbers the REGs of one mapping differently. In CORESETs of
+3 symbols with REG bundles of 3 and an interleaver size of 6, the row weight
+is now w = 3, where release 1.1 took w = 6/L_B - 1 = 1 (Seremban-BDS
+interface, section REG numbering within a CCE). Every other mapping is
+numbered as before. The block never checks the bank that a beat carries, so
+a demapper that still numbers such a CORESET by the older rule writes its
+REGs into the wrong banks, and every candidate of that CORESET is decoded
+from wrong LLRs with no error reported. The demapper must number REGs by the
+rule of the ``ID`` that it reads, and ``ID`` now reads 0x42445302 in place
+of release 1.1's 0x42445301.
+
+With the new numbering a lone level-16 candidate takes 27 read cycles in all
+21 CORESET types, which meets the specification's goal, and the workload's
+level-16 candidates take at most 33 under load (r28). Pins, outline and
+supply straps are unchanged, since the flow differs from release 1.1's only
+in the placement density, and r28's LEF pins equal those of r25. The lower
+density moved the cells, and the figures below changed.
+
+.. list-table:: Layout figures of release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - r21 (release 1.1)
+     - r28 (release 1.2)
+   * - setup slack at SS, hold slack at FF, after extraction
+     - +68.9 ps, +10.2 ps
+     - +57.7 ps, +11.6 ps
+   * - ``clk`` insertion at SS, mean and port registers from the mean
+     - 298.7 ps, within 23.5 ps
+     - 298.6 ps, within 14.5 ps
+   * - ``reg_clk`` insertion at SS, mean
+     - 144.3 ps
+     - 140.2 ps
+   * - cells after routing, without macros, taps and fill, and their SLVT
+       share
+     - 91,417, 2.03%
+     - 90,744, 2.96%
+   * - power on the workload at TT (estimate)
+     - 40.53 mW
+     - 40.83 mW
+   * - static drop of the block alone, VDD and VSS (estimate)
+     - 5.16 mV, 4.86 mV
+     - 6.90 mV, 5.53 mV
 
 Macro
 -----
@@ -29,19 +74,19 @@ Macro
    * - outline
      - 245.376 x 153.360 um (37,631 um2), a rectangle of 1.6:1, fixed at RTL
        freeze
-     - r21
+     - r28
    * - core inside the outline
      - 241.056 x 149.040 um (35,927 um2), 2.160 um from every die edge
-     - r21
+     - r28
    * - orientation
      - R0 only, as the LEF gives it
      -
    * - signal layers
      - M2 to M7 inside, pins on M4 and M5
-     - r21
+     - r28
    * - supply layers
      - rails on M1 and M2, straps on M8 and M9, supply pins on M9
-     - r21
+     - r28
 
 The macro must be placed in R0. The row bus on the south edge faces the
 decoders, which abut it, and lane 0 must stay at the west end, so neither
@@ -248,42 +293,42 @@ the block's clock pin.
      - Run
    * - ``clk``
      - SS
-     - 298.7
-     - 285.0 to 327.9
-     - within 23.5 (1,380 registers)
-     - r21
+     - 298.6
+     - 286.7 to 320.6
+     - within 14.5 (1,380 registers)
+     - r28
    * - ``clk``
      - FF
-     - 184.2
-     - 174.0 to 203.6
-     - within 14.3
-     - r21
+     - 189.3
+     - 183.2 to 200.0
+     - within 5.4
+     - r28
    * - ``reg_clk``
      - SS
-     - 144.3
-     - 141.9 to 146.6
-     - within 2.4 (78 registers)
-     - r21
+     - 140.2
+     - 138.7 to 141.7
+     - within 1.5 (79 registers)
+     - r28
    * - ``reg_clk``
      - FF
-     - 88.7
-     - 87.0 to 89.8
-     - within 1.7
-     - r21
+     - 86.5
+     - 83.0 to 89.7
+     - within 3.5
+     - r28
 
 These are the project's own clock report on the routed database with
 extracted parasitics. The sign-off command's clock check measures the
-arrivals in its own way and gives a ``clk`` mean of 302.8 ps at SS and
-187.3 ps at FF, with the farthest port register 22.6 ps and 15.2 ps late
-(``u_assembler.gen_ring[8].data_q[6]`` at SS and
-``u_assembler.gen_lane[36].u_lane.out_q[0]`` at FF). For ``reg_clk`` it
-gives 145.3 ps and 89.5 ps, with every port register within 2.8 ps (r21).
+arrivals in its own way and gives a ``clk`` mean of 301.8 ps at SS and
+192.1 ps at FF, with the farthest port register 13.9 ps and 5.8 ps late
+(``u_assembler.gen_ring[15].data_q[61]`` at SS and
+``u_dm_input.gen_entry[1].entry_r[110]`` at FF). For ``reg_clk`` it
+gives 141.3 ps and 87.2 ps, with every port register within 3.5 ps (r28).
 
-The SRAM clock pins hang on the ``clk`` register tree and see 303.1 to
-311.5 ps at SS and 189.4 to 198.9 ps at FF. They are late against the mean,
-by 4.4 to 12.8 ps at SS and by 5.2 to 14.7 ps at FF (r21). The view
-constraints carry this reference point to the parent, as described under
-Views.
+The SRAM clock pins hang on the ``clk`` register tree and see 290.4 to
+311.4 ps at SS and 187.3 to 199.2 ps at FF. Against the mean they lie
+between 8.2 ps early and 12.8 ps late at SS, and between 2.0 ps early and
+9.9 ps late at FF (r28). The view constraints carry this reference point
+to the parent, as described under Views.
 
 The budgets below are the external delays of the block's constraints in
 functional mode. An input's maximum is the time after the reference edge by
@@ -386,7 +431,7 @@ kit's ``SDFHx1_ASAP7_75t_L``, whose only output is QN, so each chain inverts
 at every stage. No chain crosses between the clocks, and no chain ends on a
 synchronizer's first stage.
 
-.. list-table:: Scan chains (r21)
+.. list-table:: Scan chains (r28)
    :header-rows: 1
 
    * - Chains
@@ -402,7 +447,7 @@ synchronizer's first stage.
      - ``reg_clk``
      - 82
 
-A full load takes 1,170 shifts, about 11.7 us at 100 MHz. Run r21's shift
+A full load takes 1,170 shifts, about 11.7 us at 100 MHz. Run r28's shift
 check pushed a pattern through all 17 chains (18,797 flops, 1,426 shifts) on
 the routed netlist, and every chain passed.
 
@@ -451,8 +496,10 @@ The parent must follow this sequence:
    later result could meet a new candidate of the same index and buffer
    that awaits its result, and would be applied to it.
 
-The demapper needs no sequence of its own. Its beats wait in the input
-buffer until their set is armed.
+The demapper has no reset sequence of its own, and its beats wait in the
+input buffer until their set is armed. It must number REGs by the rule of the
+``ID`` that it reads (Seremban-BDS interface, section REG numbering within a
+CCE), because the block never checks the bank that a beat carries.
 
 Power
 -----
@@ -477,10 +524,10 @@ with every strap held ideal over its whole length. The drop along the straps
 themselves therefore belongs to the level above. As an estimate from the
 strap's shape, not from a run, a strap of 1.6 x 149 um has about 93 squares,
 or about 37 ohm at the 0.401 ohm a square that the sign-off analysis takes
-for M9. With r21's 40.5 mW at 0.7 V, about 58 mA spread over 29 straps, and
-each strap fed only at its two ends, its middle would drop about 9.3 mV. That
-is more than the 8.8 mV that r21 leaves to the levels above on VDD and the
-9.1 mV on VSS, so the parent must feed the straps along their length with V9
+for M9. With r28's 40.8 mW at 0.7 V, about 58 mA spread over 29 straps, and
+each strap fed only at its two ends, its middle would drop about 9.4 mV. That
+is more than the 7.1 mV that r28 leaves to the levels above on VDD and the
+8.5 mV on VSS, so the parent must feed the straps along their length with V9
 from the Pad layer.
 
 .. list-table:: Power and static drop
@@ -490,35 +537,35 @@ from the Pad layer.
      - Value
      - Run
    * - power on the workload's activity at TT
-     - 40.53 mW, an estimate with the SRAMs on their typical view and no
+     - 40.83 mW, an estimate with the SRAMs on their typical view and no
        glitch power
-     - r21
+     - r28
    * - share of the six SRAMs
      - 27.66 mW, of which 10.8 mW is the specification's 1.8 mW for each
        SRAM
-     - r21
+     - r28
    * - share of the registers, the clock network and the combinational logic
-     - 6.38 mW, 4.36 mW and 2.13 mW
-     - r21
+     - 6.42 mW, 4.68 mW and 2.06 mW
+     - r28
    * - internal, switching and leakage power from the Liberty views of the
        cells and SRAMs, which leave out the 10.8 mW
-     - 24.61 mW, 4.18 mW and 0.94 mW
-     - r21
+     - 24.86 mW, 4.22 mW and 0.95 mW
+     - r28
    * - static drop of the block alone, VDD
-     - 0.738% of 0.7 V, 5.16 mV (estimate, as the power)
-     - r21
+     - 0.986% of 0.7 V, 6.90 mV (estimate, as the power)
+     - r28
    * - static drop of the block alone, VSS
-     - 0.695% of 0.7 V, 4.86 mV (estimate, as the power)
-     - r21
+     - 0.791% of 0.7 V, 5.53 mV (estimate, as the power)
+     - r28
    * - specification's limit per rail, the whole chain
      - 2%, 14 mV at the typical corner (0.7 V, 25 C)
      -
    * - left to the levels above, VDD
-     - 1.262%, about 8.8 mV
-     - r21
+     - 1.014%, about 7.1 mV
+     - r28
    * - left to the levels above, VSS
-     - 1.305%, about 9.1 mV
-     - r21
+     - 1.209%, about 8.5 mV
+     - r28
 
 The drops of the levels add, so the parent's drop from its supply to the
 block's M9 straps, the drop along the straps and any level above the parent
@@ -526,12 +573,12 @@ must together stay within the share left over. The activity comes from the
 testbench's workload run, eight back-to-back monitoring occasions in
 CORESETs of 96 and 128 CCEs with UE-specific and common search spaces, the
 demapper streaming into whichever buffer is free, simulated without cell
-delays, over 11,967 ns in r21. The SRAMs' power is only what their
+delays, over 11,967 ns in r28. The SRAMs' power is only what their
 typical-only view and the specification's 1.8 mW for each SRAM give, which
 is not a sign-off figure, so the power and both drops are estimates. The
-worst VDD drop lies at an SRAM clock buffer near (20.6, 150.9) um, at the
-north edge between banks 0 and 1, and the worst VSS drop at a ``clk`` leaf
-buffer near (167.0, 75.6) um (r21).
+worst VDD drop lies at bank 4's SRAM clock buffer near (120.3, 150.9) um,
+at the north edge between banks 4 and 5, and the worst VSS drop at a ``clk``
+leaf buffer near (133.1, 130.1) um, also between banks 4 and 5 (r28).
 
 Views
 -----
@@ -602,15 +649,15 @@ The views have these known limits:
   propagated clocks. With ideal clocks OpenSTA takes that insertion out
   again. In a probe top that holds the macro alone with r10's SS model and a
   5 fF load, ``rb_tag[9]`` read 114.7 ps ideal and 413.7 ps propagated. This
-  probe was run on r10's views only and was not repeated on r21's.
+  probe was run on r10's views only and was not repeated on r28's.
 * The model gives each output pin the capacitance of the block's own wire to
-  it (up to 40.7 fF, on ``scan_out[8]``, in r21's SS model), and indexes the
+  it (up to 29.4 fF, on ``scan_out[2]``, in r28's SS model), and indexes the
   clock-to-output tables by the whole net's capacitance, that pin included.
   OpenSTA adds the driver pin's capacitance to the net and so reads the
   block's own timing. A timer that left it out would be optimistic. Read
   from r10's SS tables at 5 fF with and without the pin's capacitance, the
   error was up to 111 ps (``scan_out[13]``). That reading was not repeated
-  on r21's models.
+  on r28's models.
 * ``scan_en`` has no arc in the functional models, because it is constant
   there. ``rb_tag[7]`` and ``rb_tag[8]`` have none, because they are 0 by the
   tag's format.
@@ -642,14 +689,14 @@ interpolation between load points. Where it is more than 2 ps pessimistic it
 is listed, and beyond 20 ps it fails as a model of another corner or
 database.
 
-In r21 the check passed. The LEF's 798 pins (134 on the east edge and 130
+In r28 the check passed. The LEF's 798 pins (134 on the east edge and 130
 on the west edge on M4, 532 on the south edge on M5, and 29 straps of each
 supply on M9) agree with the routed DEF, and its size equals the die. The
-netlist's 91,423 instances equal the routed DEF's, whose other 106,951 cells
+netlist's 90,750 instances equal the routed DEF's, whose other 113,940 cells
 are fill, decap and tap cells. Every driver with a load has parasitics in
-both SPEF files, and the 367 drivers without parasitics drive no load.
+both SPEF files, and the 349 drivers without parasitics drive no load.
 
-.. list-table:: Liberty against the block's own timing (r21)
+.. list-table:: Liberty against the block's own timing (r28)
    :header-rows: 1
 
    * - Arcs
@@ -658,36 +705,38 @@ both SPEF files, and the 367 drivers without parasitics drive no load.
      - Largest difference at FF (ps)
    * - setup
      - 212
-     - +0.63 at ``dm_valid``
-     - +0.20 at ``rb_ready[1]``
+     - +2.89 at ``dm_valid``
+     - +2.22 at ``rb_ready[1]``
    * - hold
      - 210
-     - +0.79 at ``dm_valid``
-     - +0.13 at ``dm_valid``
+     - +2.69 at ``rb_ready[0]``
+     - +0.24 at ``rb_ready[1]``
    * - clock to output, latest
      - 579
-     - +0.83 at ``rb_tag[10]``
-     - +0.71 at ``rb_valid[1]``
+     - +0.83 at ``rb_valid[0]``
+     - +0.63 at ``rb_valid[0]``
    * - clock to output, earliest
      - 579
-     - +0.54 at ``scan_out[5]``
-     - +0.34 at ``scan_out[0]``
+     - +0.53 at ``scan_out[9]``
+     - +0.37 at ``scan_out[9]``
 
 A positive difference is pessimistic, that is the model asks more of the
-parent than the block needs. No arc of r21's models differs from the
-block's own timing by as much as 1 ps at either corner, so none was listed
-as pessimistic. The check keeps each corner's timing of the block in
+parent than the block needs. Four arcs of r28's models were listed as
+pessimistic by more than 2 ps, the setup of ``dm_valid`` (+2.9 ps) and the
+hold of ``rb_ready[0]`` (+2.7 ps) at SS, and the setup of ``rb_ready[0]``
+and ``rb_ready[1]`` (+2.2 ps each) at FF. Each is far below the 20 ps at
+which the check fails. The check keeps each corner's timing of the block in
 ``build/seremban_bds/check_views`` (``timing_ss.tsv``, ``timing_ff.tsv``).
 
-The planted faults of ``make check-views-faults`` were run on r21's views
-after that run, by the same loop with the check's timing kept from r21, and
-both were caught. The moved pin was reported with its LEF shape at
-x = 48.192 um against the DEF's 47.616 um, and the removed arc as a setup arc
-of ``dm_data[64]`` that the block needs (-107.9 ps at SS) and the Liberty
-lacks. The loop's own failure was shown only on the layout of r06, where,
-with the pin moved by 0 um in a scratch copy of the check, the loop stopped
-with "views check passed with fault pin", as it must. That was not repeated
-on r21.
+On r28's views both planted faults of ``make check-views-faults`` were
+caught in 36 s, by the same loop with the check's timing kept from r28. The
+moved pin (``rb_data[100]``) was reported with its LEF shape at x = 48.192 um
+against the DEF's 47.616 um, and the removed arc as a setup arc of
+``dm_data[64]`` that the block needs (-93.9 ps at SS) and the Liberty lacks.
+The loop's own failure was shown only on the layout of r06, where, with the
+pin moved by 0 um in a scratch copy of the check, the loop stopped with
+"views check passed with fault pin", as it must. That was not repeated on
+r21 or r28.
 
 .. list-table:: Run times of the views check
    :header-rows: 1
@@ -697,11 +746,11 @@ on r21.
      - Time
    * - ``make check-views``, two sessions at one thread, inside
        ``make signoff``
-     - r21
-     - 622 s
+     - r28
+     - 818 s
    * - ``make check-views-faults``, timing kept from the run before
-     - r21
-     - 20 s
+     - r28
+     - 36 s
    * - ``make check-views``, two timing sessions side by side at two threads
      - r06
      - 444 s
@@ -714,7 +763,8 @@ on r21.
      - r06
      - 610 s
 
-The rows of r06 were measured on that layout and were not repeated on r21.
+The rows of r06 were measured on that layout and were not repeated on
+r21 or r28.
 The timing of each corner is kept in the work folder with the hashes of its
 inputs, and is redone only when the netlist, the SPEF, the constraints or the
 timing script change.
@@ -722,14 +772,12 @@ timing script change.
 What was checked at hand-off and what was not
 ---------------------------------------------
 
-Run r21 ended in SIGNOFF OPEN. Of the sign-off command's checks 26 passed
-and only the goals were open, on the level-16 read-cycle goal alone. The
-block takes 28 read cycles for a lone level-16 candidate in one of the 21
-CORESET types (3 symbols, bundles of 3, interleaver size 6, first CCE 64,
-shift index 39), where the specification asks for at most 27, and 27 in the
-other 20 types. The lock, frozen, antenna, rebuilt, levels, faults and
-record checks did not apply to this run. The lock check had no lock to
-compare in the clone.
+Run r28 ended in SIGNOFF PASS, with 27 of the sign-off command's checks
+passed and none open or failed. The goals passed with them, the level-16
+read-cycle goal included. A lone level-16 candidate takes 27 read cycles in
+all 21 CORESET types, which is the specification's limit. The lock, frozen,
+antenna, rebuilt, levels, faults and record checks did not apply to this
+run. The lock check had no lock to compare in the clone.
 
 .. list-table::
    :header-rows: 1
@@ -738,27 +786,27 @@ compare in the clone.
      - Result
      - Run
    * - whole sign-off command, ``func`` and ``shift``
-     - SIGNOFF OPEN, 26 checks passed, the level-16 read-cycle goal open at
-       28
-     - r21
+     - SIGNOFF PASS, 27 checks passed, the level-16 read-cycle goal met at
+       27
+     - r28
    * - setup at SS, hold at FF, after extraction
-     - +68.9 ps and +10.2 ps
-     - r21
+     - +57.7 ps and +11.6 ps
+     - r28
    * - the project's own checks: floorplan, lane placement, clock arrivals,
-       SLVT share (2.03%), scan shift, four-state reset
+       SLVT share (2.96%), scan shift, four-state reset
      - all passed
-     - r21
+     - r28
    * - views against the routed database and the block's own timing
-     - passed in 622 s, 1,580 arcs a corner within 2 ps or pessimistic
-     - r21
+     - passed in 818 s, 1,580 arcs a corner within 2 ps or pessimistic
+     - r28
    * - DRC on the judged rules
      - 0 violations on the run's own draw of 80 of the 400 windows
-     - r21
+     - r28
    * - LVS by tracing metal and vias to the cells' pins
      - 0 opens and 0 shorts, 798 port labels on their pins
-     - r21
+     - r28
 
-.. list-table:: Worst paths after extraction (r21)
+.. list-table:: Worst paths after extraction (r28)
    :header-rows: 1
 
    * - Check
@@ -767,25 +815,26 @@ compare in the clone.
      - Path
    * - setup, ``func``
      - SS
-     - +68.9
-     - ``u_enumerator.high_q[0]`` to ``u_enumerator.product_q[31]``
+     - +57.7
+     - ``u_assembler.u_reg_order.col_lo_q[4]`` to
+       ``u_assembler.u_reg_order.run_phase_q[3][2]``
    * - hold, ``func`` and ``shift``
      - FF
-     - +10.2
-     - ``u_assembler.u_gold.bits_q[60]`` to the scan input of
-       ``u_assembler.gen_ring[0].data_q[98]``
+     - +11.6
+     - ``u_assembler.u_gold.bits_q[59]`` to the scan input of
+       ``u_assembler.gen_ring[0].data_q[103]``
    * - setup to an output, ``func``
      - SS
-     - +186.2
+     - +174.0
      - ``u_reset_sync.u_stage2`` to ``dm_ready``
    * - hold at an output, ``func``
      - FF
-     - +39.2
-     - ``u_assembler.gen_lane[35].u_lane.out_q[1]`` to ``rb_data[281]``
+     - +40.8
+     - ``u_assembler.gen_lane[63].u_lane.out_q[3]`` to ``rb_data[507]``
    * - setup, ``shift``
      - SS
-     - +148.6
-     - ``u_reg_port.core_addr[8]`` to ``u_regs.count_q[1][9]``
+     - +182.9
+     - ``u_reg_port.core_addr[2]`` to ``u_regs.port_rdata[5]``
    * - minimum period of an SRAM (estimate)
      - SS
      - +860.2
@@ -803,16 +852,15 @@ The following were not checked or rest on estimates:
 * The scan shift mode has no timing model.
 * Timing through the SRAMs, and the power and drop figures, rest on the
   SRAMs' typical-only view, with a 10% derate in timing.
-* The DRC deck ran on 80 of the die's 400 windows in r21. Twenty-four more
-  draws with ``--seed`` ran on the GDS of r14's layout, which r21 repeats,
-  and with the run's own draw (the same 80 windows in r14 and r21) they
-  reached 312 windows without a judged marker. Of the 88 windows left, 67
-  lie more than half over the SRAMs. Markers in the rules that
-  stock blocks break too were not judged (43,501 in 15 rules in r21's own
-  draw). The SRAMs are black boxes in DRC and LVS, checked only as their LEF
-  pins, and LVS traced metal and vias to the cells' pins without device
-  extraction.
+* The DRC deck ran on 80 of the die's 400 windows in r28's own draw.
+  With eight more draws (``--seed`` 1 to 8) on r28's GDS, 280 of the 400
+  windows were checked, all passing. Of the 120 left, 73 lie more than half
+  over the SRAMs.
+  Markers in the rules that stock blocks break too were not judged (41,804
+  in 14 rules in r28's own draw). The SRAMs are black boxes in DRC and LVS,
+  checked only as their LEF pins, and LVS traced metal and vias to the cells'
+  pins without device extraction.
 * Equivalence with the RTL was proved with ``scan_en`` at 0 only, without
-  the ``scan_out`` pins, and 17 of its 57,801 compare points rest on 20,000
-  random cycles instead of a proof (r21).
+  the ``scan_out`` pins, and 12 of its 57,801 compare points rest on 20,000
+  random cycles instead of a proof (r28).
 * The drop is static. No dynamic drop or electromigration analysis was run.

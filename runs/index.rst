@@ -303,3 +303,67 @@ runs compare their main figures with it.
      - 0
      - 15,177
      - 91,417
+   * - `r25 <r25_row_weight.rst>`_
+     - bdd707f
+     - ``make signoff`` from an empty build, SIGNOFF PASS with the row weight
+       of 3 (fourth read-cycle attempt)
+     - +44.9 (+53.8 sign-off)
+     - 0
+     - +10.1 (+9.2 sign-off)
+     - 0 at first, 0 after repair
+     - 0
+     - 15,177
+     - 90,782
+   * - `r26 <r26_placement_density.rst>`_
+     - 42ec13e
+     - ``make signoff`` from an empty build with ``ID`` 0x42445302, SIGNOFF
+       PASS; its route started over the adjusted capacity
+     - +44.8 (+50.8 sign-off)
+     - 0
+     - +10.8 (+8.4 sign-off)
+     - 11 at first, 64 after repair
+     - 0
+     - 15,140
+     - 91,150
+   * - `r27 <r26_placement_density.rst>`_
+     - 42ec13e and bdd707f with probe changes, one landed
+     - placement to routing: ring logic padded, and a density of 0.62 on
+       both netlists (GDS for 42ec13e)
+     - +47.5 at 0.62 on 42ec13e (final stage)
+     - 0
+     - +12.5 at 0.62 on 42ec13e (final stage)
+     - 1 and 2 padded; 0 and 0 at 0.62 on both
+     - 0 (42ec13e at 0.62)
+     - 15,115 (42ec13e at 0.62)
+     - 90,744 (42ec13e at 0.62)
+   * - `r28 <r28_release.rst>`_
+     - 1fafbdf
+     - ``make signoff`` from an empty build, SIGNOFF PASS; release 1.2
+     - +47.5 (+57.7 sign-off)
+     - 0
+     - +12.5 (+11.6 sign-off)
+     - 0 at first, 0 after repair
+     - 0
+     - 15,115
+     - 90,744
+   * - `r29 <r28_release.rst>`_
+     - 8737ef0 (r28's layout and record)
+     - sign-off with ``--release`` on r28's build, SIGNOFF PASS, 28 passed,
+       record 19 of 19
+     - +57.7 (sign-off)
+     - 0
+     - +11.6 (sign-off)
+     - 0 after repair
+     - 0
+     - 15,115
+     - 90,744
+   * - `r30 <r28_release.rst>`_
+     - d448d56
+     - the function checks alone: mutants 30 of 30 and 19 of 20, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
