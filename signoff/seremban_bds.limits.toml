@@ -93,3 +93,14 @@ max = 5
 figure = "die_area_um2"
 min = 37630
 max = 37631
+
+# power on the workload's activity, from release 1.3 on: the whole block, and
+# its logic without the SRAMs (clock tree, registers and combinational cells)
+[[goal]]
+figure = "power_mw"
+max = 28.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 12.5
