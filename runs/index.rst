@@ -367,3 +367,13 @@ runs compare their main figures with it.
      -
      -
      -
+   * - `r31 <r31_power_breakdown.rst>`_
+     - be1ab85 (r28's layout, d448d56's workload)
+     - power and goals alone: 41.51 mW, logic 13.78 mW, both goals fail
+     - +57.7 (r28 sign-off)
+     - 0
+     - +11.6 (r28 sign-off)
+     - 0 after repair
+     - 0
+     - 15,115
+     - 90,744
