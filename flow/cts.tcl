@@ -88,16 +88,39 @@ set scan_enable_tree [buffer_tree $scan_enable_net]
 set scan_enable_buffers [llength $scan_enable_tree]
 set_dont_touch [get_cells [lmap inst $scan_enable_tree {$inst getName}]]
 
-# SRAM clock pins off the clock net
-# The SRAMs are left out of the tree and hung on it afterwards at the level
-# of the registers, so that no macro tree of their own is built for them.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# SRAM clock gates off the clock net
+# Each SRAM is clocked through its bank's clock gate. The gates are left out
+# of the tree and hung on it afterwards in place of a leaf buffer, so that no
+# macro tree of their own is built and the SRAMs are clocked with the
+# registers. Each gate stands at its SRAM's clock pin and drives that pin
+# alone, so it takes the size of a leaf buffer.
+set sram_gate_cell ICGx4_ASAP7_75t_L
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
+    set gate [driver_of [[$inst findITerm clk] getNet]]
+    if {$gate eq "" || [$gate findITerm GCLK] eq "NULL"} {
+      error "cts: [$inst getName] is not clocked through a clock gate"
+    }
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    $gate setLocation $pin_x $pin_y
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    [$gate findITerm CLK] disconnect
     lappend srams $inst
-    [$inst findITerm clk] disconnect
+    lappend sram_gates $gate
   }
 }
+detailed_placement
 
 # roots near the centre of the sinks
 # Each clock gets a root buffer at the mean position of its register clock
@@ -138,12 +161,13 @@ clock_tree_synthesis \
   -apply_ndr half
 report_cts -out_file $report_dir/4_cts_tree.rpt
 
-# SRAM clock pins on the register tree
-# Each SRAM gets the same two stages as the registers of its nearest leaf
+# SRAM clock gates on the register tree
+# Each gate gets the same two stages as the registers of its nearest leaf
 # without a clock gate: a branch buffer beside that leaf's parent, which
-# drives the long wire into the SRAM band, and a leaf buffer at the pin. Both
-# hang on the net that feeds the parent, so the SRAM is clocked with the
-# registers and not a level earlier or later.
+# drives the long wire into the SRAM band, and the gate itself at the SRAM's
+# pin in place of the leaf buffer. The branch hangs on the net that feeds the
+# parent, so the SRAM is clocked with the registers and not a level earlier
+# or later.
 set leaves {}
 foreach inst [buffer_tree [[$block findBTerm clk] getNet]] {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -154,17 +178,8 @@ foreach inst [buffer_tree [[$block findBTerm clk] getNet]] {
     }
   }
 }
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-foreach sram $srams {
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
+foreach sram $srams gate $sram_gates {
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
   set nearest ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
@@ -175,18 +190,14 @@ foreach sram $srams {
     }
   }
   set parent [driver_of [[$nearest findITerm A] getNet]]
-  $pin connect [[$parent findITerm A] getNet]
-  set leaf_buffer [insert_buffer -load_pins [list [get_pins [$sram getName]/clk]] \
-    -buffer_cell [[$nearest getMaster] getName] \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name sram_clock -net_name sram_clock]
+  [$gate findITerm CLK] connect [[$parent findITerm A] getNet]
   lassign [$parent getLocation] x y
-  set branch_buffer [insert_buffer -load_pins [list [get_pins [$leaf_buffer getName]/A]] \
+  set branch_buffer [insert_buffer -load_pins [list [get_pins [$gate getName]/CLK]] \
     -buffer_cell [[$parent getMaster] getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_branch -net_name sram_clock_branch]
   puts [format "cts: %s clock through %s and %s, beside %s, %.1f um from its leaf" [$sram getName] \
-    [$branch_buffer getName] [$leaf_buffer getName] [$parent getName] [expr {double($best) / $dbu}]]
+    [$branch_buffer getName] [$gate getName] [$parent getName] [expr {double($best) / $dbu}]]
 }
 detailed_placement
 

@@ -1,5 +1,6 @@
 module bds_cce_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [2:0]   wr_bank,
   input  logic [7:0]   wr_addr,
@@ -29,57 +30,63 @@ module bds_cce_store (
   assign rd_grant = rd_en & ~write;
 
   bds_sram u_bank0 (
-    .clk        (clk),
-    .enable     (enable[0]),
-    .write      (write[0]),
-    .address    (address[7:0]),
-    .write_data (word),
-    .read_data  (rd_data[127:0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[0]),
+    .write       (write[0]),
+    .address     (address[7:0]),
+    .write_data  (word),
+    .read_data   (rd_data[127:0])
   );
 
   bds_sram u_bank1 (
-    .clk        (clk),
-    .enable     (enable[1]),
-    .write      (write[1]),
-    .address    (address[15:8]),
-    .write_data (word),
-    .read_data  (rd_data[255:128])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[1]),
+    .write       (write[1]),
+    .address     (address[15:8]),
+    .write_data  (word),
+    .read_data   (rd_data[255:128])
   );
 
   bds_sram u_bank2 (
-    .clk        (clk),
-    .enable     (enable[2]),
-    .write      (write[2]),
-    .address    (address[23:16]),
-    .write_data (word),
-    .read_data  (rd_data[383:256])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[2]),
+    .write       (write[2]),
+    .address     (address[23:16]),
+    .write_data  (word),
+    .read_data   (rd_data[383:256])
   );
 
   bds_sram u_bank3 (
-    .clk        (clk),
-    .enable     (enable[3]),
-    .write      (write[3]),
-    .address    (address[31:24]),
-    .write_data (word),
-    .read_data  (rd_data[511:384])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[3]),
+    .write       (write[3]),
+    .address     (address[31:24]),
+    .write_data  (word),
+    .read_data   (rd_data[511:384])
   );
 
   bds_sram u_bank4 (
-    .clk        (clk),
-    .enable     (enable[4]),
-    .write      (write[4]),
-    .address    (address[39:32]),
-    .write_data (word),
-    .read_data  (rd_data[639:512])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[4]),
+    .write       (write[4]),
+    .address     (address[39:32]),
+    .write_data  (word),
+    .read_data   (rd_data[639:512])
   );
 
   bds_sram u_bank5 (
-    .clk        (clk),
-    .enable     (enable[5]),
-    .write      (write[5]),
-    .address    (address[47:40]),
-    .write_data (word),
-    .read_data  (rd_data[767:640])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (enable[5]),
+    .write       (write[5]),
+    .address     (address[47:40]),
+    .write_data  (word),
+    .read_data   (rd_data[767:640])
   );
 
 endmodule

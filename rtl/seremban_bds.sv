@@ -264,6 +264,7 @@ module seremban_bds #(
 
   bds_cce_store u_cce_store (
     .clk      (clk),
+    .scan_en  (scan_en),
     .wr_valid (wr_valid),
     .wr_bank  (wr_bank),
     .wr_addr  (wr_addr),
