@@ -1,6 +1,7 @@
 module bds_dispatch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   // occasion
   input  logic         start,
   input  logic         active_buffer,
@@ -136,14 +137,26 @@ module bds_dispatch (
   logic        last_entry;
   logic        quiet;
   logic [1:0]  free;
+  logic        opening;
+  logic        charge;
+  logic [1:0]  mode;
+
+  logic        drain_clk;
+  logic        await_clk;
+  logic        prepare_clk;
+  logic        count_clk;
+  logic        charge_clk;
 
   // drain time after a reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_count_q <= '0;
-    end else if (draining) begin
-      drain_count_q <= drain_count_q + 16'd1;
-    end
+  bds_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (draining || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_count_q <= rst_n ? drain_count_q + 16'd1 : '0;
   end
 
   assign draining = drain_count_q < drain;
@@ -196,11 +209,23 @@ module bds_dispatch (
         await_q[d] <= 1'b0;
       end else if (last_accepted && done_decoder == 1'(d)) begin
         await_q[d] <= 1'b1;
-        await_index_q[d] <= done_index;
-        await_buffer_q[d] <= done_buffer;
       end else if (hit[0][d] || hit[1][d]) begin
         await_q[d] <= 1'b0;
       end
+    end
+  end
+
+  bds_clock_gate u_await_gate (
+    .clk         (clk),
+    .enable      (rst_n && last_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (await_clk)
+  );
+
+  always_ff @(posedge await_clk) begin
+    for (int d = 0; d < 2; d++) begin
+      await_index_q[d] <= done_decoder == 1'(d) ? done_index : await_index_q[d];
+      await_buffer_q[d] <= done_decoder == 1'(d) ? done_buffer : await_buffer_q[d];
     end
   end
 
@@ -275,10 +300,7 @@ module bds_dispatch (
         IDLE: begin
           if (start) begin
             rank_q <= '0;
-            blind_q <= '0;
-            cce_q <= '0;
             found_q <= '0;
-            charged_q <= '0;
             busy_q <= '0;
             tripped_q <= 1'b0;
             state_q <= TABLE;
@@ -296,42 +318,16 @@ module bds_dispatch (
         end
 
         PREPARE: begin
-          level_q <= read_level;
-          first_q <= read_first_cce;
-          mask_q <= read_mask;
-          k_q <= k;
-          log2n_q <= log2n;
-          cinit_rnti_q <= ss_scr_rnti[16*read_class+:15];
-          cinit_id_q <= ss_scr_id[16*read_class+:16];
-          segment_q <= read_first_cce[6:4];
-          group_q <= group;
-          fresh_q <= group & ~charged_segment;
           state_q <= COUNT;
         end
 
         COUNT: begin
-          if (cand_e >= (11'd1 << log2n_q)) begin
-            mode_q <= 2'd0;
-          end else if ({1'b0, k_q, 4'd0} <= seven_e) begin
-            mode_q <= 2'd1;
-          end else begin
-            mode_q <= 2'd2;
-          end
-          cce_next_q <= cce_next;
-          over_q <= blind_next > {1'b0, cfg_limit_blind} || cce_next > cfg_limit_cce;
           state_q <= CHARGE;
         end
 
         // charge one blind decode and the new CCEs as the candidate is handed over
         CHARGE: begin
           if (|free && !over_q) begin
-            blind_q <= blind_next;
-            cce_q <= cce_next_q;
-            for (int s = 0; s < 8; s++) begin
-              if (segment_q == 3'(s)) begin
-                charged_q[16*s+:16] <= charged_q[16*s+:16] | group_q;
-              end
-            end
             valid_q <= 1'b1;
             decoder_q <= !free[0];
             busy_q[!free[0]] <= 1'b1;
@@ -372,6 +368,75 @@ module bds_dispatch (
         end
       end
     end
+  end
+
+  // candidate registers
+  assign opening = state_q == IDLE && start;
+  assign charge = state_q == CHARGE && |free && !over_q;
+  assign mode = cand_e >= (11'd1 << log2n_q) ? 2'd0 : ({1'b0, k_q, 4'd0} <= seven_e ? 2'd1 : 2'd2);
+
+  bds_clock_gate u_prepare_gate (
+    .clk         (clk),
+    .enable      (rst_n && state_q == PREPARE),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  bds_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rst_n && state_q == COUNT),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  bds_clock_gate u_charge_gate (
+    .clk         (clk),
+    .enable      (rst_n && (opening || charge)),
+    .test_enable (scan_en),
+    .gated_clk   (charge_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    level_q <= read_level;
+    first_q <= read_first_cce;
+    mask_q <= read_mask;
+    k_q <= k;
+    log2n_q <= log2n;
+    cinit_rnti_q <= ss_scr_rnti[16*read_class+:15];
+    cinit_id_q <= ss_scr_id[16*read_class+:16];
+    segment_q <= read_first_cce[6:4];
+    group_q <= group;
+    fresh_q <= group & ~charged_segment;
+  end
+
+  always_ff @(posedge count_clk) begin
+    mode_q <= mode;
+    cce_next_q <= cce_next;
+    over_q <= blind_next > {1'b0, cfg_limit_blind} || cce_next > cfg_limit_cce;
+  end
+
+  // blind decodes and CCEs charged to the occasion
+  always_ff @(posedge charge_clk) begin
+    blind_q <= opening ? '0 : blind_next;
+    cce_q <= opening ? '0 : cce_next_q;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : gen_segment
+    logic        segment_clk;
+    logic [15:0] charged_r;
+
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst_n && (opening || (charge && segment_q == 3'(s)))),
+      .test_enable (scan_en),
+      .gated_clk   (segment_clk)
+    );
+
+    always_ff @(posedge segment_clk) begin
+      charged_r <= opening ? '0 : charged_r | group_q;
+    end
+
+    assign charged_q[16*s+:16] = charged_r;
   end
 
   assign read_rank = rank_q[5:0];

@@ -1,6 +1,7 @@
 module bds_enumerator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         active_buffer,
   // configuration of the active set
@@ -95,6 +96,20 @@ module bds_enumerator (
   logic [9:0]  wrapped;
   logic        space_last;
   logic        level_last;
+  logic        candidate_taken;
+  logic [16:0] y_load;
+  logic [7:0]  remainder_load;
+  logic [16:0] dividend_load;
+  logic [4:0]  count_load;
+
+  logic        class_clk;
+  logic        seed_clk;
+  logic        multiply_clk;
+  logic        combine_clk;
+  logic        level_clk;
+  logic        candidate_clk;
+  logic        divider_clk;
+  logic        sum_clk;
 
   // search-space fields
   assign key_space = {ss_scr_rnti[16*space_q+:16], ss_scr_id[16*space_q+:16], ss_payload[8*space_q+:8]};
@@ -175,7 +190,6 @@ module bds_enumerator (
         // class: the lowest search space with the same scrambling pair and payload size
         CLASSIFY: begin
           if (key_space == key_other) begin
-            class_q[space_q] <= other_q;
             other_q <= '0;
             space_q <= space_q + 3'd1;
             if (space_last) begin
@@ -187,8 +201,6 @@ module bds_enumerator (
         end
 
         SPACE: begin
-          y_q <= ss_ue[space_q] ? {1'b0, ss_rnti[16*space_q+:16]} : '0;
-          step_q <= cfg_slot + 7'd1;
           level_q <= '0;
           if (!ss_enabled[space_q]) begin
             space_q <= space_q + 3'd1;
@@ -204,32 +216,19 @@ module bds_enumerator (
         end
 
         MULTIPLY: begin
-          high_q <= y_q * 24'h9b;
-          low_q <= low;
           state_q <= COMBINE;
         end
 
         COMBINE: begin
-          product_q <= {high_q, 8'd0} + {8'd0, low_q};
           state_q <= REDUCE;
         end
 
         REDUCE: begin
-          y_q <= reduced;
-          step_q <= step_q - 7'd1;
           state_q <= step_q == 7'd1 ? LEVEL : MULTIPLY;
         end
 
         // Y mod floor(N_CCE / L), once per level
         LEVEL: begin
-          m_q <= '0;
-          numerator_q <= '0;
-          remainder_q <= '0;
-          dividend_q <= y_q;
-          count_q <= 5'd17;
-          m_total_q <= m_total;
-          m_divisor_q <= m_divisor;
-          span_q <= span;
           if (m_total != 4'd0 && span != 8'd0) begin
             state_q <= OFFSET;
           end else if (!level_last) begin
@@ -246,44 +245,28 @@ module bds_enumerator (
         end
 
         OFFSET: begin
-          remainder_q <= remainder_next;
-          dividend_q <= dividend_next;
-          count_q <= count_q - 5'd1;
           if (count_q == 5'd1) begin
             offset_q <= remainder_next;
-            remainder_q <= '0;
-            dividend_q <= {numerator_q >> level_q, 5'd0};
-            count_q <= 5'd12;
             state_q <= QUOTIENT;
           end
         end
 
         // floor(m N_CCE / (L M))
         QUOTIENT: begin
-          remainder_q <= remainder_next;
-          dividend_q <= dividend_next;
-          count_q <= count_q - 5'd1;
           if (count_q == 5'd1) begin
             state_q <= SUM;
           end
         end
 
         SUM: begin
-          remainder_q <= '0;
-          dividend_q <= {wrapped, 7'd0};
-          count_q <= 5'd10;
           state_q <= REMAINDER;
         end
 
         // (Y + quotient + n_CI) mod floor(N_CCE / L)
         REMAINDER: begin
-          remainder_q <= remainder_next;
-          dividend_q <= dividend_next;
-          count_q <= count_q - 5'd1;
           if (count_q == 5'd1) begin
             first_q <= 7'(remainder_next << level_q);
             issue_q <= '0;
-            sum_q <= '0;
             state_q <= QUALITY;
           end
         end
@@ -295,9 +278,6 @@ module bds_enumerator (
             issue_q <= issue_q + 5'd1;
             lookup_q <= 1'b1;
           end
-          if (returned_q) begin
-            sum_q <= sum_q + {4'd0, quality_sum};
-          end
           if (issue_q == level_size && !lookup_q && !returned_q) begin
             state_q <= EMIT;
           end
@@ -305,11 +285,6 @@ module bds_enumerator (
 
         EMIT: begin
           if (cand_ready) begin
-            m_q <= m_q + 4'd1;
-            numerator_q <= numerator_q + {4'd0, cfg_n_cce};
-            remainder_q <= '0;
-            dividend_q <= {(numerator_q + {4'd0, cfg_n_cce}) >> level_q, 5'd0};
-            count_q <= 5'd12;
             if (m_q + 4'd1 != m_total_q) begin
               state_q <= QUOTIENT;
             end else if (!level_last) begin
@@ -332,6 +307,133 @@ module bds_enumerator (
         end
       endcase
     end
+  end
+
+  // clock gates of the sequence registers
+  assign candidate_taken = state_q == EMIT && cand_ready;
+
+  bds_clock_gate u_class_gate (
+    .clk         (clk),
+    .enable      (rst_n && state_q == CLASSIFY && key_space == key_other),
+    .test_enable (scan_en),
+    .gated_clk   (class_clk)
+  );
+
+  bds_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (rst_n && (state_q == SPACE || state_q == REDUCE)),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
+  bds_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (rst_n && state_q == MULTIPLY),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
+
+  bds_clock_gate u_combine_gate (
+    .clk         (clk),
+    .enable      (rst_n && state_q == COMBINE),
+    .test_enable (scan_en),
+    .gated_clk   (combine_clk)
+  );
+
+  bds_clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (rst_n && state_q == LEVEL),
+    .test_enable (scan_en),
+    .gated_clk   (level_clk)
+  );
+
+  bds_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (rst_n && (state_q == LEVEL || candidate_taken)),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  bds_clock_gate u_divider_gate (
+    .clk         (clk),
+    .enable      (rst_n && (state_q == LEVEL || state_q == OFFSET || state_q == QUOTIENT || state_q == SUM || state_q == REMAINDER || candidate_taken)),
+    .test_enable (scan_en),
+    .gated_clk   (divider_clk)
+  );
+
+  bds_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (rst_n && ((state_q == REMAINDER && count_q == 5'd1) || (state_q == QUALITY && returned_q))),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  // class of each search space
+  always_ff @(posedge class_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      class_q[i] <= space_q == 3'(i) ? other_q : class_q[i];
+    end
+  end
+
+  // hashing
+  assign y_load = ss_ue[space_q] ? {1'b0, ss_rnti[16*space_q+:16]} : '0;
+
+  always_ff @(posedge seed_clk) begin
+    y_q <= state_q == SPACE ? y_load : reduced;
+    step_q <= state_q == SPACE ? cfg_slot + 7'd1 : step_q - 7'd1;
+  end
+
+  always_ff @(posedge multiply_clk) begin
+    high_q <= y_q * 24'h9b;
+    low_q <= low;
+  end
+
+  always_ff @(posedge combine_clk) begin
+    product_q <= {high_q, 8'd0} + {8'd0, low_q};
+  end
+
+  // level and candidate counts
+  always_ff @(posedge level_clk) begin
+    m_total_q <= m_total;
+    m_divisor_q <= m_divisor;
+    span_q <= span;
+  end
+
+  always_ff @(posedge candidate_clk) begin
+    m_q <= state_q == LEVEL ? '0 : m_q + 4'd1;
+    numerator_q <= state_q == LEVEL ? '0 : numerator_q + {4'd0, cfg_n_cce};
+  end
+
+  // divider operands
+  always_comb begin
+    remainder_load = '0;
+    if (state_q == LEVEL) begin
+      dividend_load = y_q;
+      count_load = 5'd17;
+    end else if (state_q == SUM) begin
+      dividend_load = {wrapped, 7'd0};
+      count_load = 5'd10;
+    end else if (state_q == EMIT) begin
+      dividend_load = {(numerator_q + {4'd0, cfg_n_cce}) >> level_q, 5'd0};
+      count_load = 5'd12;
+    end else if (state_q == OFFSET && count_q == 5'd1) begin
+      dividend_load = {numerator_q >> level_q, 5'd0};
+      count_load = 5'd12;
+    end else begin
+      remainder_load = remainder_next;
+      dividend_load = dividend_next;
+      count_load = count_q - 5'd1;
+    end
+  end
+
+  always_ff @(posedge divider_clk) begin
+    remainder_q <= remainder_load;
+    dividend_q <= dividend_load;
+    count_q <= count_load;
+  end
+
+  always_ff @(posedge sum_clk) begin
+    sum_q <= state_q == QUALITY ? sum_q + {4'd0, quality_sum} : '0;
   end
 
   assign cand_valid = state_q == EMIT;

@@ -51,14 +51,26 @@ module bds_quality_table (
     assign sum_q[i] = sum_r;
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 256; i++) begin
-      if (!rst_n || clear[i/128]) begin
-        valid_q[i] <= 1'b0;
-      end else if (update_valid && update_index == 8'(i)) begin
-        valid_q[i] <= 1'b1;
-      end
+  // valid bits, one clock gate per 16 entries
+  for (genvar g = 0; g < 16; g++) begin : gen_valid
+    logic        valid_clk;
+    logic        kept;
+    logic [15:0] valid_r;
+
+    assign kept = rst_n && !clear[g/8];
+
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!kept || (update_valid && update_index[7:4] == 4'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      valid_r <= {16{kept}} & (valid_r | (16'd1 << update_index[3:0]));
     end
+
+    assign valid_q[16*g+:16] = valid_r;
   end
 
   always_ff @(posedge clk) begin

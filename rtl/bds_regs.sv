@@ -74,6 +74,10 @@ module bds_regs (
   logic        ss_listed;
   logic        max_listed;
   logic [2:0]  ss_index;
+  logic        rdata_clk;
+  logic        drain_clk;
+  logic        l16_clk;
+  logic        l16_kept;
 
   logic [1:0]  arm_q;
   logic [15:0] drain_q;
@@ -150,10 +154,15 @@ module bds_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      port_rdata <= port_write ? '0 : read_word;
-    end
+  bds_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    port_rdata <= port_write ? '0 : read_word;
   end
 
   assign port_ack = ack_q;
@@ -306,12 +315,15 @@ module bds_regs (
   assign armed = arm_q;
 
   // drain time
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_q <= 16'd2048;
-    end else if (global_write && offset == 8'h01) begin
-      drain_q <= port_wdata[15:0];
-    end
+  bds_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      ((global_write && offset == 8'h01) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_q <= rst_n ? port_wdata[15:0] : 16'd2048;
   end
 
   assign drain = drain_q;
@@ -329,35 +341,44 @@ module bds_regs (
     count_inc[8] = {1'b0, abort_event};
   end
 
+  // a counter is clocked only on an event or a clear, because a zero increment
+  // leaves it unchanged
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
+    logic        counter_clk;
+    logic        kept;
     logic [16:0] sum;
+    logic [15:0] count_r;
 
+    assign kept = rst_n && !(global_write && offset == 8'h04 + i);
     assign sum = {1'b0, count_q[i]} + {15'd0, count_inc[i]};
 
-    always_ff @(posedge clk) begin
-      if (!rst_n || (global_write && offset == 8'h04 + i)) begin
-        count_q[i] <= '0;
-      end else if (sum[16]) begin
-        count_q[i] <= 16'hffff;
-      end else begin
-        count_q[i] <= sum[15:0];
-      end
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!kept || count_inc[i] != 2'd0),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      count_r <= !kept ? '0 : (sum[16] ? 16'hffff : sum[15:0]);
     end
+
+    assign count_q[i] = count_r;
   end
 
   // level-16 read figures
-  always_ff @(posedge clk) begin
-    if (!rst_n || (global_write && offset == 8'h0e)) begin
-      l16_clean_q <= '0;
-      l16_any_q <= '0;
-    end else if (reads_done && reads_level == 3'd4) begin
-      if (!reads_loaded && reads_count > l16_clean_q) begin
-        l16_clean_q <= reads_count;
-      end
-      if (reads_count > l16_any_q) begin
-        l16_any_q <= reads_count;
-      end
-    end
+  assign l16_kept = rst_n && !(global_write && offset == 8'h0e);
+
+  bds_clock_gate u_l16_gate (
+    .clk         (clk),
+    .enable      (!l16_kept || (reads_done && reads_level == 3'd4)),
+    .test_enable (scan_en),
+    .gated_clk   (l16_clk)
+  );
+
+  always_ff @(posedge l16_clk) begin
+    l16_clean_q <= !l16_kept ? '0 : (!reads_loaded && reads_count > l16_clean_q ? reads_count : l16_clean_q);
+    l16_any_q <= !l16_kept ? '0 : (reads_count > l16_any_q ? reads_count : l16_any_q);
   end
 
   // read mux

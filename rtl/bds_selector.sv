@@ -72,6 +72,16 @@ module bds_selector #(
   logic        full;
   logic [KEY-1:0] new_key;
   logic [5:0]  read_index;
+  logic        running;
+  logic        take;
+  logic [CANDIDATES-1:0] valid_shifted;
+
+  logic        take_clk;
+  logic        twin_clk;
+  logic        match_clk;
+  logic        merge_clk;
+  logic        compare_clk;
+  logic        valid_clk;
 
   assign cand_ready = state_q == IDLE;
   assign full = valid_q[CANDIDATES-1];
@@ -114,46 +124,26 @@ module bds_selector #(
       case (state_q)
         IDLE: begin
           if (cand_valid) begin
-            new_first_q <= cand_first_cce;
-            new_level_q <= cand_level;
-            new_class_q <= cand_class;
             new_priority_q <= cand_priority;
-            new_quality_q <= cand_quality;
-            new_order_q <= order_count_q;
-            new_mask_q <= 8'd1 << cand_space;
             order_count_q <= order_count_q + 10'd1;
             state_q <= MATCH;
           end
         end
 
-        // same first CCE, level, scrambling pair and payload size
         MATCH: begin
-          for (int i = 0; i < CANDIDATES; i++) begin
-            match_q[i] <= valid_q[i] && first_q[i] == new_first_q && level_q[i] == new_level_q && class_q[i] == new_class_q;
-          end
           state_q <= MERGE;
         end
 
-        // a merged entry keeps its order, takes the higher priority and joins the masks
         MERGE: begin
-          twin_q <= |match_q;
           if (|match_q) begin
-            new_order_q <= twin_order;
-            new_mask_q <= new_mask_q | twin_mask;
             if (twin_priority > new_priority_q) begin
               new_priority_q <= twin_priority;
             end
-          end
-          for (int i = 0; i < CANDIDATES; i++) begin
-            reach_q[i] <= !(|match_q) || |(match_q >> i);
           end
           state_q <= COMPARE;
         end
 
         COMPARE: begin
-          for (int i = 0; i < CANDIDATES; i++) begin
-            greater_q[i] <= valid_q[i] && {priority_q[i], quality_q[i], ~order_q[i]} > new_key;
-          end
           state_q <= INSERT;
         end
 
@@ -172,17 +162,90 @@ module bds_selector #(
     end
   end
 
-  // valid bits
-  always_ff @(posedge clk) begin
+  // insert pipeline registers
+  assign running = rst_n && !clear;
+  assign take = state_q == IDLE && cand_valid;
+
+  bds_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (running && take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  bds_clock_gate u_twin_gate (
+    .clk         (clk),
+    .enable      (running && (take || (state_q == MERGE && |match_q))),
+    .test_enable (scan_en),
+    .gated_clk   (twin_clk)
+  );
+
+  bds_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (running && state_q == MATCH),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  bds_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (running && state_q == MERGE),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  bds_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (running && state_q == COMPARE),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    new_first_q <= cand_first_cce;
+    new_level_q <= cand_level;
+    new_class_q <= cand_class;
+    new_quality_q <= cand_quality;
+  end
+
+  // a merged entry keeps its order, takes the higher priority and joins the masks
+  always_ff @(posedge twin_clk) begin
+    new_order_q <= take ? order_count_q : twin_order;
+    new_mask_q <= take ? 8'd1 << cand_space : new_mask_q | twin_mask;
+  end
+
+  // same first CCE, level, scrambling pair and payload size
+  always_ff @(posedge match_clk) begin
     for (int i = 0; i < CANDIDATES; i++) begin
-      if (!rst_n || clear) begin
-        valid_q[i] <= 1'b0;
-      end else if (state_q == INSERT && place[i]) begin
-        valid_q[i] <= 1'b1;
-      end else if (state_q == INSERT && shift[i]) begin
-        valid_q[i] <= valid_q[i-1];
-      end
+      match_q[i] <= valid_q[i] && first_q[i] == new_first_q && level_q[i] == new_level_q && class_q[i] == new_class_q;
     end
+  end
+
+  always_ff @(posedge merge_clk) begin
+    twin_q <= |match_q;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      reach_q[i] <= !(|match_q) || |(match_q >> i);
+    end
+  end
+
+  always_ff @(posedge compare_clk) begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      greater_q[i] <= valid_q[i] && {priority_q[i], quality_q[i], ~order_q[i]} > new_key;
+    end
+  end
+
+  // valid bits
+  assign valid_shifted = {valid_q[CANDIDATES-2:0], 1'b0};
+
+  bds_clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      (!running || (state_q == INSERT && |(place | shift))),
+    .test_enable (scan_en),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
+    valid_q <= {CANDIDATES{running}} & (place | (shift & valid_shifted) | (~shift & valid_q));
   end
 
   // entries, each behind its own clock gate

@@ -290,6 +290,7 @@ module seremban_bds #(
   bds_enumerator u_enumerator (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .start             (start),
     .active_buffer     (active_buffer),
     .cfg_n_cce         (cfg_n_cce),
@@ -347,6 +348,7 @@ module seremban_bds #(
   bds_dispatch u_dispatch (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .start            (start),
     .active_buffer    (active_buffer),
     .drain            (drain),
