@@ -81,21 +81,28 @@ module bds_assembler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      pending_level_q <= cand_level;
-      pending_first_q <= cand_first_cce;
-      pending_buffer_q <= cand_buffer;
-      pending_e_q <= cand_e;
-      pending_log2n_q <= cand_log2n;
-      pending_mode_q <= cand_mode;
-      pending_cinit_q <= cand_cinit;
-      header_index_q <= cand_index;
-      header_buffer_q <= cand_buffer;
-      header_decoder_q <= cand_decoder;
-      header_rows_q <= cand_rows;
-      header_mode_q <= cand_mode;
-    end
+  logic intake_clk;
+
+  bds_clock_gate u_intake_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (intake_clk)
+  );
+
+  always_ff @(posedge intake_clk) begin
+    pending_level_q <= cand_level;
+    pending_first_q <= cand_first_cce;
+    pending_buffer_q <= cand_buffer;
+    pending_e_q <= cand_e;
+    pending_log2n_q <= cand_log2n;
+    pending_mode_q <= cand_mode;
+    pending_cinit_q <= cand_cinit;
+    header_index_q <= cand_index;
+    header_buffer_q <= cand_buffer;
+    header_decoder_q <= cand_decoder;
+    header_rows_q <= cand_rows;
+    header_mode_q <= cand_mode;
   end
 
   // REG list, built ahead of the reads
@@ -107,6 +114,7 @@ module bds_assembler (
   bds_reg_order u_reg_order (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .abort       (abort),
     .build_valid (accept),
     .build_ready (build_ready),
@@ -260,17 +268,29 @@ module bds_assembler (
     end
   end
 
+  logic sequence_clk;
+
+  bds_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_load),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    sequence_level_q <= pending_level_q;
+    sequence_first_q <= pending_first_q;
+    sequence_buffer_q <= pending_buffer_q;
+    sequence_rows_q <= (pending_log2n_q <= 4'd7) ? 2'b00 : (pending_log2n_q == 4'd8) ? 2'b01 : 2'b11;
+    sequence_repeat_q <= (pending_mode_q == 2'd0);
+    sequence_saturate_q <= (pending_mode_q == SHORTENING);
+    sequence_cinit_q <= pending_cinit_q;
+    sequence_offset_q <= load_puncture ? load_punctured[5:0] : 6'd0;
+    sequence_half_q <= 6'(load_cces) * 6'd3;
+  end
+
   always_ff @(posedge clk) begin
     if (sequence_load) begin
-      sequence_level_q <= pending_level_q;
-      sequence_first_q <= pending_first_q;
-      sequence_buffer_q <= pending_buffer_q;
-      sequence_rows_q <= (pending_log2n_q <= 4'd7) ? 2'b00 : (pending_log2n_q == 4'd8) ? 2'b01 : 2'b11;
-      sequence_repeat_q <= (pending_mode_q == 2'd0);
-      sequence_saturate_q <= (pending_mode_q == SHORTENING);
-      sequence_cinit_q <= pending_cinit_q;
-      sequence_offset_q <= load_puncture ? load_punctured[5:0] : 6'd0;
-      sequence_half_q <= 6'(load_cces) * 6'd3;
       sequence_start_q <= load_puncture ? -12'(load_punctured) : 12'sd0;
       sequence_reg_q <= load_puncture ? -8'(load_regs_before) : 8'sd0;
       sequence_list_q <= load_puncture ? sequence_base - 7'(load_regs_before) : sequence_base;
@@ -693,22 +713,32 @@ module bds_assembler (
     stage3_read_q <= stage2_read_q;
     stage3_last_read_q <= stage2_last_read_q;
     stage3_end_q <= stage2_end_q;
-    if (stage3_complete_q) begin
-      stage4_skew_q <= stage3_skew_q;
-      stage4_low_q <= stage3_low_q;
-      stage4_high_q <= stage3_high_q;
-      stage4_saturate_q <= stage3_saturate_q;
-      stage4_row_q <= stage3_row_q;
-      stage4_first_q <= stage3_first_q;
-      stage4_read_q <= stage3_read_q;
-      stage4_last_read_q <= stage3_last_read_q;
-      stage4_end_q <= stage3_end_q;
-    end
     if (stage4_valid_q) begin
       stage5_row_q <= 8'd1 << stage4_row_q;
       stage5_first_q <= stage4_first_q;
       stage5_end_q <= stage4_end_q;
     end
+  end
+
+  logic stage4_clk;
+
+  bds_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_complete_q),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    stage4_skew_q <= stage3_skew_q;
+    stage4_low_q <= stage3_low_q;
+    stage4_high_q <= stage3_high_q;
+    stage4_saturate_q <= stage3_saturate_q;
+    stage4_row_q <= stage3_row_q;
+    stage4_first_q <= stage3_first_q;
+    stage4_read_q <= stage3_read_q;
+    stage4_last_read_q <= stage3_last_read_q;
+    stage4_end_q <= stage3_end_q;
   end
 
   // ring data, captured from the bank read one cycle after its grant
@@ -823,6 +853,8 @@ module bds_assembler (
   logic        out_free;
   logic        out_load;
   logic        skid_load;
+  logic [7:0]  out_clk;
+  logic [7:0]  skid_clk;
   logic [7:0]  out_row;
   logic        complete_add;
 
@@ -911,10 +943,12 @@ module bds_assembler (
     end else if (out_load) begin
       out_tag_q <= skid_valid_q ? skid_tag_q : push_tag;
     end
-    if (skid_load) begin
-      skid_tag_q <= push_tag;
-      skid_decoder_q <= push_decoder;
-    end
+  end
+
+  // skid tag on the east skid gate, nearest the tag pins
+  always_ff @(posedge skid_clk[7]) begin
+    skid_tag_q <= push_tag;
+    skid_decoder_q <= push_decoder;
   end
 
   assign rb_valid = out_valid_q & {2{rst_n}};
@@ -1004,6 +1038,25 @@ module bds_assembler (
     .gated_clk   (header_clk)
   );
 
+  // output and skid rows, eight lanes a gate
+  for (genvar g = 0; g < 8; g++) begin : gen_out_gate
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk[g])
+    );
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : gen_skid_gate
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[g])
+    );
+  end
+
   // lanes
   logic [63:0][5:0] entry;
   logic [63:0][5:0] extra_entry;
@@ -1029,12 +1082,13 @@ module bds_assembler (
     bds_lane #(
       .LANE (i)
     ) u_lane (
-      .clk               (clk),
       .read_clk          (slot_clk[i / 18]),
       .read_extra_clk    (slot_clk[EXTRA / 18]),
       .align_clk         (align_clk),
       .acc_clk           (acc_clk),
       .header_clk        (header_clk),
+      .out_clk           (out_clk[i / 8]),
+      .skid_clk          (skid_clk[i / 8]),
       .read_llr          (slot_data[i / 18][6*(i % 18) +: 6]),
       .read_extra_llr    (slot_data[EXTRA / 18][6*(EXTRA % 18) +: 6]),
       .read_entry        (entry[i]),
@@ -1050,9 +1104,7 @@ module bds_assembler (
       .header_byte       ((i < 32) ? cand_header[8*(i % 32) +: 8] : 8'd0),
       .out_header        (push_header),
       .out_row           (out_row),
-      .out_load          (out_load),
       .out_from_skid     (skid_valid_q),
-      .skid_load         (skid_load),
       .out_data          (rb_data[8*i +: 8])
     );
   end

@@ -1,12 +1,13 @@
 module bds_lane #(
   parameter int LANE = 0
 ) (
-  input  logic         clk,
   input  logic         read_clk,
   input  logic         read_extra_clk,
   input  logic         align_clk,
   input  logic [7:0]   acc_clk,
   input  logic         header_clk,
+  input  logic         out_clk,
+  input  logic         skid_clk,
   input  logic [5:0]   read_llr,
   input  logic [5:0]   read_extra_llr,
   output logic [5:0]   read_entry,
@@ -22,9 +23,7 @@ module bds_lane #(
   input  logic [7:0]   header_byte,
   input  logic         out_header,
   input  logic [7:0]   out_row,
-  input  logic         out_load,
   input  logic         out_from_skid,
-  input  logic         skid_load,
   output logic [7:0]   out_data
 );
 
@@ -145,13 +144,12 @@ module bds_lane #(
 
   assign beat = out_header ? header_data : row_data;
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_q <= out_from_skid ? skid_q : beat;
-    end
-    if (skid_load) begin
-      skid_q <= beat;
-    end
+  always_ff @(posedge out_clk) begin
+    out_q <= out_from_skid ? skid_q : beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= beat;
   end
 
   assign out_data = out_q;

@@ -1,6 +1,7 @@
 module bds_reg_order (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            abort,
   input  logic            build_valid,
   output logic            build_ready,
@@ -251,14 +252,16 @@ module bds_reg_order (
   logic [2:0] begin_phase;
   logic [4:0] start_turn;
 
+  // start_res_q stays within the radix and every successor within 0 to 5, so the residues
+  // taken modulo 6 keep their values and only bound the table reads for synthesis
   always_comb begin
-    start_res = (start_res_q == radix_q) ? 3'd0 : start_res_q;
+    start_res = ((start_res_q == radix_q) ? 3'd0 : start_res_q) % 3'd6;
     start_col = (start_res_q == radix_q) ? 10'd0 : remainder_q;
     start_first = below[start_res] ? lo_next : 10'(col_lo_q);
     start_last = above[start_res] ? hi_prev : col_hi_q;
     start_stays = filled_q[start_res] && (start_col <= start_last);
     start_inside = start_stays && (start_col > start_first);
-    begin_res = start_stays ? start_res : successor[start_res];
+    begin_res = (start_stays ? start_res : successor[start_res]) % 3'd6;
     start_turn = 5'(modulo_six_wide(start_col)) + 5'(start_res) * 5'(row_weight);
     if (start_inside) begin
       begin_rest = 6'(start_last - start_col + 10'd1);
@@ -278,7 +281,9 @@ module bds_reg_order (
   logic       fits;
   logic       symbol_end_here;
   logic [2:0] size_here;
+  logic [2:0] current_res;
   logic [2:0] next_res;
+  logic [2:0] following_res;
   logic [5:0] length_next;
   logic       carry;
   logic [2:0] room;
@@ -301,8 +306,10 @@ module bds_reg_order (
     end else begin
       size_here = group_q;
     end
-    next_res = successor_q[res_q];
-    length_next = next_length_q[res_q];
+    current_res = res_q % 3'd6;
+    next_res = successor_q[current_res];
+    following_res = next_res % 3'd6;
+    length_next = next_length_q[current_res];
     carry = run_end && !symbol_end_here;
     room = group_q - 3'(rest_q);
     symbol_end_next = fits && (7'(left_q) <= 7'(rest_q) + 7'(length_next));
@@ -371,121 +378,274 @@ module bds_reg_order (
     end
   end
 
+  // register group enables
+  logic setup_load;
+  logic advance;
+  logic start_found;
+  logic search_load;
+  logic walk_load;
+
+  assign setup_load = state_q == IDLE && build_valid;
+  assign advance = remainder_q >= columns_q && start_res_q != radix_q;
+  assign start_found = state_q == SPLIT && !advance;
+  assign search_load = setup_load || state_q == PREPARE || state_q == MODULO || state_q == TURN || (state_q == SPLIT && advance);
+  assign walk_load = start_found || emit;
+
+  // clock gates of the register groups
+  logic setup_clk;
+  logic scale_clk;
+  logic prepare_clk;
+  logic search_clk;
+  logic turn_clk;
+  logic split_clk;
+  logic first_clk;
+  logic walk_clk;
+  logic emit_clk;
+  logic entry_clk;
+
+  bds_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_load),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  bds_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (state_q == SCALE),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  bds_clock_gate u_prepare_gate (
+    .clk         (clk),
+    .enable      (state_q == PREPARE),
+    .test_enable (scan_en),
+    .gated_clk   (prepare_clk)
+  );
+
+  bds_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_load),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  bds_clock_gate u_turn_gate (
+    .clk         (clk),
+    .enable      (state_q == TURN),
+    .test_enable (scan_en),
+    .gated_clk   (turn_clk)
+  );
+
+  bds_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (state_q == SPLIT),
+    .test_enable (scan_en),
+    .gated_clk   (split_clk)
+  );
+
+  bds_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (start_found),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  bds_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  bds_clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  bds_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (e1_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
   // setup arithmetic
-  always_ff @(posedge clk) begin
-    if (state_q == IDLE && build_valid) begin
-      symbols_q <= symbols;
-      per_cce_q <= per_cce;
-      radix_q <= radix;
-      width_q <= width;
-      group_q <= group;
-      cces_q <= cces;
-      n_cce_q <= n_cce;
-      shift_q <= legal ? shift : 9'd0;
-      first_q <= first_cce;
-    end
-    if (state_q == SCALE) begin
-      blocks_q <= 6'(cces_q) * 6'(per_cce_q);
-      first_block_q <= 9'(first_q) * 9'(per_cce_q);
-      last_block_q <= 10'(9'(first_q) * 9'(per_cce_q)) + 10'(6'(cces_q) * 6'(per_cce_q)) - 10'd1;
-      total_q <= 10'(n_cce_q) * 10'(per_cce_q);
+  always_ff @(posedge setup_clk) begin
+    symbols_q <= symbols;
+    per_cce_q <= per_cce;
+    radix_q <= radix;
+    width_q <= width;
+    group_q <= group;
+    cces_q <= cces;
+    n_cce_q <= n_cce;
+    first_q <= first_cce;
+  end
+
+  always_ff @(posedge scale_clk) begin
+    blocks_q <= 6'(cces_q) * 6'(per_cce_q);
+    first_block_q <= 9'(first_q) * 9'(per_cce_q);
+    last_block_q <= 10'(9'(first_q) * 9'(per_cce_q)) + 10'(6'(cces_q) * 6'(per_cce_q)) - 10'd1;
+    total_q <= 10'(n_cce_q) * 10'(per_cce_q);
+  end
+
+  always_ff @(posedge prepare_clk) begin
+    columns_q <= divide_radix(total_q, radix_q);
+    col_lo_q <= col_lo_next[8:0];
+    res_lo_q <= 3'(first_block_q - 9'(multiply_radix(col_lo_next, radix_q)));
+    col_hi_q <= col_hi_next;
+    res_hi_q <= 3'(last_block_q - multiply_radix(col_hi_next, radix_q));
+  end
+
+  // shift modulo and start search
+  logic [8:0] shift_next;
+  logic [9:0] remainder_next;
+  logic [3:0] step_next;
+  logic [2:0] start_res_next;
+
+  always_comb begin
+    shift_next = shift_q;
+    remainder_next = remainder_q;
+    step_next = step_q;
+    start_res_next = start_res_q;
+    if (setup_load) begin
+      shift_next = legal ? shift : 9'd0;
     end
     if (state_q == PREPARE) begin
-      columns_q <= divide_radix(total_q, radix_q);
-      col_lo_q <= col_lo_next[8:0];
-      res_lo_q <= 3'(first_block_q - 9'(multiply_radix(col_lo_next, radix_q)));
-      col_hi_q <= col_hi_next;
-      res_hi_q <= 3'(last_block_q - multiply_radix(col_hi_next, radix_q));
-      remainder_q <= 10'd0;
-      step_q <= 4'd8;
+      remainder_next = 10'd0;
+      step_next = 4'd8;
     end
     if (state_q == MODULO) begin
       if (modulo_trial >= {1'b0, total_q}) begin
-        remainder_q <= 10'(modulo_trial - {1'b0, total_q});
+        remainder_next = 10'(modulo_trial - {1'b0, total_q});
       end else begin
-        remainder_q <= modulo_trial[9:0];
+        remainder_next = modulo_trial[9:0];
       end
-      step_q <= step_q - 4'd1;
-      shift_q <= shift_q << 1;
+      step_next = step_q - 4'd1;
+      shift_next = shift_q << 1;
     end
     if (state_q == TURN) begin
-      remainder_q <= total_q - remainder_q;
-      start_res_q <= 3'd0;
-      filled_q <= filled;
-      run_length_q <= run_length;
-      run_offset_q <= run_offset;
-      run_phase_q <= run_phase;
+      remainder_next = total_q - remainder_q;
+      start_res_next = 3'd0;
     end
-    if (state_q == SPLIT) begin
-      successor_q <= successor;
-      for (int r = 0; r < 6; r++) begin
-        next_length_q[r] <= run_length_q[successor[r]];
-        next_offset_q[r] <= run_offset_q[successor[r]];
-        next_phase_q[r] <= run_phase_q[successor[r]];
-      end
-      if (remainder_q >= columns_q && start_res_q != radix_q) begin
-        remainder_q <= remainder_q - columns_q;
-        start_res_q <= start_res_q + 3'd1;
-      end else begin
-        first_res_q <= begin_res;
-        first_offset_q <= begin_offset;
-        first_phase_q <= begin_phase;
-        first_rest_q <= begin_rest;
-        res_q <= begin_res;
-        offset_q <= begin_offset;
-        phase_q <= begin_phase;
-        rest_q <= begin_rest;
-        left_q <= blocks_q;
-        symbol_q <= 2'd0;
-      end
+    if (state_q == SPLIT && advance) begin
+      remainder_next = remainder_q - columns_q;
+      start_res_next = start_res_q + 3'd1;
+    end
+  end
+
+  always_ff @(posedge search_clk) begin
+    shift_q <= shift_next;
+    remainder_q <= remainder_next;
+    step_q <= step_next;
+    start_res_q <= start_res_next;
+  end
+
+  // runs of the candidate
+  always_ff @(posedge turn_clk) begin
+    filled_q <= filled;
+    run_length_q <= run_length;
+    run_offset_q <= run_offset;
+    run_phase_q <= run_phase;
+  end
+
+  always_ff @(posedge split_clk) begin
+    successor_q <= successor;
+    for (int r = 0; r < 6; r++) begin
+      next_length_q[r] <= run_length_q[successor[r]];
+      next_offset_q[r] <= run_offset_q[successor[r]];
+      next_phase_q[r] <= run_phase_q[successor[r]];
+    end
+  end
+
+  // start of the first group of every symbol
+  always_ff @(posedge first_clk) begin
+    first_res_q <= begin_res;
+    first_offset_q <= begin_offset;
+    first_phase_q <= begin_phase;
+    first_rest_q <= begin_rest;
+  end
+
+  // walk through the runs
+  logic [1:0] symbol_next;
+  logic [2:0] res_next;
+  logic [5:0] offset_next;
+  logic [2:0] phase_next;
+  logic [5:0] rest_next;
+  logic [5:0] left_next;
+
+  always_comb begin
+    symbol_next = symbol_q;
+    res_next = res_q;
+    offset_next = offset_q;
+    phase_next = phase_q;
+    rest_next = rest_q;
+    left_next = left_q;
+    if (start_found) begin
+      res_next = begin_res;
+      offset_next = begin_offset;
+      phase_next = begin_phase;
+      rest_next = begin_rest;
+      left_next = blocks_q;
+      symbol_next = 2'd0;
     end
     if (emit) begin
       if (symbol_end) begin
-        symbol_q <= symbol_q + 2'd1;
-        res_q <= first_res_q;
-        offset_q <= first_offset_q;
-        phase_q <= first_phase_q;
-        rest_q <= first_rest_q;
-        left_q <= blocks_q;
+        symbol_next = symbol_q + 2'd1;
+        res_next = first_res_q;
+        offset_next = first_offset_q;
+        phase_next = first_phase_q;
+        rest_next = first_rest_q;
+        left_next = blocks_q;
       end else if (carry && run_end_next) begin
-        res_q <= successor_q[next_res];
-        offset_q <= 6'(next_offset_q[next_res]);
-        phase_q <= next_phase_q[next_res];
-        rest_q <= next_length_q[next_res];
-        left_q <= left_q - rest_q - length_next;
+        res_next = successor_q[following_res];
+        offset_next = 6'(next_offset_q[following_res]);
+        phase_next = next_phase_q[following_res];
+        rest_next = next_length_q[following_res];
+        left_next = left_q - rest_q - length_next;
       end else if (carry) begin
-        res_q <= next_res;
-        offset_q <= 6'(next_offset_q[res_q]) + 6'(multiply_radix(10'(room), radix_q));
-        phase_q <= modulo_six(5'(next_phase_q[res_q]) + 5'(room) * 5'(width_q));
-        rest_q <= length_next - 6'(room);
-        left_q <= left_q - 6'(group_q);
+        res_next = next_res;
+        offset_next = 6'(next_offset_q[current_res]) + 6'(multiply_radix(10'(room), radix_q));
+        phase_next = modulo_six(5'(next_phase_q[current_res]) + 5'(room) * 5'(width_q));
+        rest_next = length_next - 6'(room);
+        left_next = left_q - 6'(group_q);
       end else if (run_end) begin
-        res_q <= next_res;
-        offset_q <= 6'(next_offset_q[res_q]);
-        phase_q <= next_phase_q[res_q];
-        rest_q <= length_next;
-        left_q <= left_q - rest_q;
+        res_next = next_res;
+        offset_next = 6'(next_offset_q[current_res]);
+        phase_next = next_phase_q[current_res];
+        rest_next = length_next;
+        left_next = left_q - rest_q;
       end else begin
-        offset_q <= offset_q + 6'(multiply_radix(10'(group_q), radix_q));
-        rest_q <= rest_q - 6'(group_q);
-        left_q <= left_q - 6'(group_q);
+        offset_next = offset_q + 6'(multiply_radix(10'(group_q), radix_q));
+        rest_next = rest_q - 6'(group_q);
+        left_next = left_q - 6'(group_q);
       end
     end
+  end
+
+  always_ff @(posedge walk_clk) begin
+    symbol_q <= symbol_next;
+    res_q <= res_next;
+    offset_q <= offset_next;
+    phase_q <= phase_next;
+    rest_q <= rest_next;
+    left_q <= left_next;
   end
 
   // the group's first bundle lies group radix blocks after the last group's, whose bank phase
   // u (c + w r) mod 6 it keeps, because u group = 6; u is the REGs of a bundle in a symbol,
   // c and r its interleaver column and row, w the row weight
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      e1_offset_q <= offset_q;
-      e1_symbol_q <= symbol_q;
-      e1_phase_q <= phase_q;
-      e1_size_q <= size_here;
-      e1_phase_next_q <= next_phase_q[res_q];
-      e1_offset_next_q <= next_offset_q[res_q];
-      e1_size_next_q <= carry ? size_next : 3'd0;
-    end
+  always_ff @(posedge emit_clk) begin
+    e1_offset_q <= offset_q;
+    e1_symbol_q <= symbol_q;
+    e1_phase_q <= phase_q;
+    e1_size_q <= size_here;
+    e1_phase_next_q <= next_phase_q[current_res];
+    e1_offset_next_q <= next_offset_q[current_res];
+    e1_size_next_q <= carry ? size_next : 3'd0;
   end
 
   // bundle g of each part lies g radix blocks further, and its banks follow on from those of its bundle 0
@@ -583,12 +743,10 @@ module bds_reg_order (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (e1_valid_q) begin
-      e2_cce_q <= entry_cce;
-      e2_bank_q <= entry_bank;
-      e2_count_q <= count;
-    end
+  always_ff @(posedge entry_clk) begin
+    e2_cce_q <= entry_cce;
+    e2_bank_q <= entry_bank;
+    e2_count_q <= count;
   end
 
   always_ff @(posedge clk) begin
@@ -603,6 +761,9 @@ module bds_reg_order (
   logic [7:0] write_enable;
   logic [2:0] write_row [8];
   logic [6:0] write_word [8];
+  logic [2:0] first_row;
+  logic       spill;
+  logic [7:0] row_load;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -614,6 +775,12 @@ module bds_reg_order (
       write_row[b] = entry[5:3];
       write_word[b] = {e2_cce_q[(position > 3'd5) ? 3'd5 : position], e2_bank_q[(position > 3'd5) ? 3'd5 : position]};
     end
+    // a group starts in the row of the write pointer and spills into the next one
+    first_row = wp_q[5:3];
+    spill = 4'(wp_q[2:0]) + 4'(e2_count_q) > 4'd8;
+    for (int r = 0; r < 8; r++) begin
+      row_load[r] = e2_valid_q && ((first_row == 3'(r) && e2_count_q != 3'd0) || (first_row + 3'd1 == 3'(r) && spill));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -624,11 +791,26 @@ module bds_reg_order (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (write_enable[b]) begin
-        list_q[b][write_row[b]] <= write_word[b];
+  // list rows, each behind its own clock gate
+  for (genvar r = 0; r < 8; r++) begin : gen_row
+    logic row_clk;
+
+    bds_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (row_load[r]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    // a row's entries are its own registers, so that no array spans the row clocks
+    for (genvar b = 0; b < 8; b++) begin : gen_entry
+      logic [6:0] entry_q;
+
+      always_ff @(posedge row_clk) begin
+        entry_q <= (write_enable[b] && write_row[b] == 3'(r)) ? write_word[b] : entry_q;
       end
+
+      assign list_q[b][r] = entry_q;
     end
   end
 
