@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import os
 import re
 import shutil
@@ -15,12 +16,12 @@ verilog_design2_top: '{top}'
 liberty_files: [{libs}]
 mode: replace
 golden_x: {golden_x}
-coarse_cells: true
+coarse_cells: {coarse_cells}
 clock: [{clocks}]
 control_rule: off
+clock_gates: {clock_gates}
 constants: {{{constants}}}
-hints: ['in/stages']
-budget_wall_s: {wall}
+{hints}budget_wall_s: {wall}
 threads: {threads}
 report_json: report.json
 log_file: eqcheck.log
@@ -28,6 +29,9 @@ log_file: eqcheck.log
 
 # findings of the reference whose x values the netlist may resolve either way
 OPEN_VALUES = ("x", "undriven", "full_case", "parallel_case")
+
+OUTCOMES = {1: "not equivalent", 2: "no answer", 3: "netlist refused",
+            4: "job, library or reference refused", 5: "eqcheck could not run"}
 
 
 def quoted(names):
@@ -47,6 +51,70 @@ def without_ports(text, ports):
     return header + body
 
 
+def clock_gate_pins(libs):
+    """Pins of each integrated clock gate of the libraries, by role."""
+    roles = {"clock_gate_clock_pin": "clock", "clock_gate_enable_pin": "enable",
+             "clock_gate_test_pin": "test", "clock_gate_out_pin": "out"}
+    gates = {}
+    for lib in libs:
+        opener = gzip.open if lib.endswith(".gz") else open
+        cell = pin = None
+        with opener(lib, "rt") as file:
+            for line in file:
+                match = re.match(r"\s*(cell|pin)\s*\(\s*\"?([^\s\")]+)", line)
+                if match:
+                    if match.group(1) == "cell":
+                        cell = match.group(2)
+                    else:
+                        pin = match.group(2)
+                    continue
+                match = re.match(r"\s*(clock_gate_\w+_pin)\s*:\s*true", line)
+                if match and match.group(1) in roles:
+                    gates.setdefault(cell, {})[roles[match.group(1)]] = pin
+    return {cell: pins for cell, pins in gates.items() if {"clock", "enable", "out"} <= set(pins)}
+
+
+def instances(text, cell):
+    pattern = rf"^([ \t]*){re.escape(cell)}\s+(\\\S+ |\S+)\s*\((.*?)\n\s*\);"
+    for match in re.finditer(pattern, text, flags=re.M | re.S):
+        pins = {name: net.strip() for name, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3))}
+        yield match, pins
+
+
+def net_text(net):
+    return net + " " if net.startswith("\\") else net
+
+
+def ungated_macros(text, gates, macros):
+    """The netlist with each macro clocked ahead of its clock gate, and the gate's
+    enable and test input ANDed into the macro's own enable instead."""
+    gated = {}
+    for cell, roles in gates.items():
+        for _, pins in instances(text, cell):
+            gated[pins[roles["out"]]] = (pins[roles["clock"]], pins[roles["enable"]], pins.get(roles.get("test")))
+
+    edits = []
+    for macro in macros:
+        cell, clock, enable = macro.split(":")
+        for match, pins in instances(text, cell):
+            if pins.get(clock) not in gated:
+                continue
+            root, gate_enable, gate_test = gated[pins[clock]]
+            access = f"eqcheck_access_{len(edits)}"
+            condition = net_text(gate_enable) if not gate_test else f"{net_text(gate_enable)} | {net_text(gate_test)}"
+            body = match.group(0)
+            body = re.sub(rf"\.{clock}\s*\([^()]*\)", lambda _: f".{clock}({net_text(root)})", body, count=1)
+            body = re.sub(rf"\.{enable}\s*\([^()]*\)", lambda _: f".{enable}({access})", body, count=1)
+            indent = match.group(1)
+            declaration = f"{indent}wire {access};\n{indent}assign {access} = {net_text(pins[enable])} & ({condition});\n"
+            edits.append((match.start(), match.end(), declaration + body))
+            print(f"eqcheck.py: {match.group(2).strip()} clocked by {root}, its {enable} ANDed with {condition}", flush=True)
+
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    return text
+
+
 def linked(source, target):
     try:
         os.link(source, target)
@@ -58,16 +126,23 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--work", required=True, help="folder of the check, under the stage results")
-    parser.add_argument("--stages", required=True, help="inner stages written by synthesis")
+    parser.add_argument("--stages", help="inner stages written by synthesis")
+    parser.add_argument("--reference-netlist", help="a netlist as the reference, in place of the RTL")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--wall", type=int, default=1200, help="seconds")
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="a clock gate of the netlist may stand for a load enable of the reference")
+    parser.add_argument("--macro-enable", action="append", default=[],
+                        help="CELL:CLOCK:ENABLE of a macro for which an edge with ENABLE low changes nothing; "
+                             "with --gates-as-enables a clock gate before CLOCK is moved into ENABLE")
     args = parser.parse_args()
+    if not args.stages and not args.reference_netlist:
+        parser.error("the RTL reference needs --stages")
 
     top = os.environ["DESIGN_NAME"]
     libs = os.environ["LIB_FILES"].split()
-    sources = os.environ["VERILOG_FILES"].split()
     threads = os.environ.get("NUM_THREADS", "4")
 
     # eqcheck refuses paths through symbolic links and inputs in its own folder
@@ -76,31 +151,50 @@ def main():
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
 
-    reference = ["gatesyn", "ref", "--top", top, "-o", os.path.join(inputs, "ref.v"),
-                 "--findings", os.path.join(inputs, "ref.findings")]
-    reference += [word for lib in libs for word in ("--lib", lib)]
-    reference += [word for port in args.remove_port for word in ("--remove-port", port)]
-    subprocess.run(reference + sources, check=True)
+    reference_file = os.path.join(inputs, "ref.v")
+    golden_x = "free"
+    if args.reference_netlist:
+        with open(args.reference_netlist) as netlist:
+            reference_text = without_ports(netlist.read(), args.remove_port)
+        open(reference_file + ".boxes", "w").close()
+    else:
+        reference = ["gatesyn", "ref", "--top", top, "-o", reference_file,
+                     "--findings", os.path.join(inputs, "ref.findings")]
+        reference += [word for lib in libs for word in ("--lib", lib)]
+        reference += [word for port in args.remove_port for word in ("--remove-port", port)]
+        subprocess.run(reference + os.environ["VERILOG_FILES"].split(), check=True)
+        with open(reference_file) as file:
+            reference_text = file.read()
+
+        with open(os.path.join(inputs, "ref.findings")) as findings:
+            open_values = [line.strip() for line in findings if line.split(" ", 1)[0] in OPEN_VALUES]
+        if open_values:
+            golden_x = "dont_care"
+            print("eqcheck.py: the reference leaves values open, so golden_x is dont_care:", *open_values[:20], sep="\n  ", flush=True)
 
     # hints must lie below the working folder; hard links save copying the stages
-    stages = os.path.join(inputs, "stages")
-    shutil.copytree(os.path.realpath(args.stages), stages, copy_function=linked)
+    hints = ""
+    if args.stages:
+        stages = os.path.join(inputs, "stages")
+        shutil.copytree(os.path.realpath(args.stages), stages, copy_function=linked)
+        hints = "hints: ['in/stages']\n"
 
     with open(args.netlist) as netlist:
         text = without_ports(netlist.read(), args.remove_port)
+    if args.gates_as_enables and args.macro_enable:
+        gates = clock_gate_pins(libs)
+        text = ungated_macros(text, gates, args.macro_enable)
+        reference_text = ungated_macros(reference_text, gates, args.macro_enable)
+    with open(reference_file, "w") as file:
+        file.write(reference_text)
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(text)
 
-    golden_x = "free"
-    with open(os.path.join(inputs, "ref.findings")) as findings:
-        open_values = [line.strip() for line in findings if line.split(" ", 1)[0] in OPEN_VALUES]
-    if open_values:
-        golden_x = "dont_care"
-        print("eqcheck.py: the reference leaves values open, so golden_x is dont_care:", *open_values[:20], sep="\n  ", flush=True)
-
     constants = ", ".join(f"{name}: {value}" for name, value in (one.split("=") for one in args.constant))
-    job = JOB.format(top=top, libs=quoted(libs), golden_x=golden_x, clocks=quoted(args.clock),
-                     constants=constants, wall=args.wall, threads=threads)
+    clock_gates = "as_enables" if args.gates_as_enables else "as_cells"
+    coarse_cells = "false" if args.reference_netlist else "true"
+    job = JOB.format(top=top, libs=quoted(libs), golden_x=golden_x, coarse_cells=coarse_cells, clocks=quoted(args.clock),
+                     constants=constants, clock_gates=clock_gates, hints=hints, wall=args.wall, threads=threads)
     with open(os.path.join(work, "job.yaml"), "w") as file:
         file.write(job)
 
@@ -109,7 +203,8 @@ def main():
     except subprocess.TimeoutExpired:
         sys.exit("eqcheck.py: eqcheck ran past its budget")
     if run.returncode:
-        sys.exit(f"eqcheck.py: eqcheck ended with {run.returncode}; only 0 proves the netlist")
+        outcome = OUTCOMES.get(run.returncode, "an unknown code")
+        sys.exit(f"eqcheck.py: eqcheck ended with {run.returncode} ({outcome}); only 0 proves the netlist")
 
 
 if __name__ == "__main__":
