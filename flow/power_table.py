@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: power_table.py INSTANCES.tsv NETLIST.v [REPORT.json]
+"""usage: power_table.py INSTANCES.tsv NETLIST.v [REPORT.json] [--before INSTANCES.tsv NETLIST.v]
 
 Flops, clock gates and SRAMs give their unit by name. A logic cell takes the
 unit of the first flop, gate, SRAM or port that its output reaches along the
@@ -85,11 +85,9 @@ def read_netlist(path):
     return cells
 
 
-def main():
-    if len(sys.argv) not in (3, 4):
-        fail("usage: power_table.py INSTANCES.tsv NETLIST.v [REPORT.json]")
-    power = read_instances(sys.argv[1])
-    cells = read_netlist(sys.argv[2])
+def tabulate(power_path, netlist_path):
+    power = read_instances(power_path)
+    cells = read_netlist(netlist_path)
 
     loads = collections.defaultdict(list)
     drivers = {}
@@ -189,10 +187,80 @@ def main():
         leakage[unit] += leak * 1e3
     if missing:
         fail(f"{missing} instances of the power table are not in the netlist")
+    return table, leakage, counts, tree
 
+
+def check_figures(path, table):
+    figures = json.load(open(path)).get("figures")
+    if not figures:
+        fail(f"{path}: no figures")
+    names = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw",
+             "combinational_power_mw", "leakage_power_mw"]
+    missing = [name for name in names if name not in figures]
+    if missing:
+        fail(f"{path}: no {', '.join(missing)}")
+    logic = figures["clock_power_mw"] + figures["sequential_power_mw"] + figures["combinational_power_mw"]
+    logic_table = sum(value for unit in table.values() for kind, value in unit.items() if kind != "sram")
+    if abs(logic_table - logic) > 0.01 * logic:
+        fail(f"the table's logic, {logic_table:.3f} mW, is not the sign-off's {logic:.3f} mW")
+    return (", ".join(f"{name} {figures[name]:.2f}" for name in names) + f", logic_power_mw {logic:.2f}")
+
+
+def print_table(heads, rows):
+    widths = [max(len(str(row[column])) for row in rows + [heads]) for column in range(len(heads))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(head.ljust(width) for head, width in zip(heads, widths)))
+    print(rule)
+    for row in rows:
+        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
+def unit_order(*tables):
     order = [unit for _, unit in UNITS]
     order = list(dict.fromkeys(order)) + ["clock tree", "hold buffers", "scan links", "ports", "flow-inserted"]
-    units = [unit for unit in order if unit in table] + sorted(set(table) - set(order))
+    present = set().union(*tables)
+    return [unit for unit in order if unit in present] + sorted(present - set(order))
+
+
+def compare(before, after):
+    heads = ["unit or kind", "before", "after", "change"]
+    rows = []
+    for unit in unit_order(before, after):
+        old = sum(before.get(unit, {}).values())
+        new = sum(after.get(unit, {}).values())
+        rows.append([unit, f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"])
+    names = dict(zip(KINDS, ["SRAM", "clock tree", "flops", "hold, scan", "hold, functional", "logic"]))
+    for kind in KINDS:
+        old = sum(unit.get(kind, 0.0) for unit in before.values())
+        new = sum(unit.get(kind, 0.0) for unit in after.values())
+        rows.append([f"all: {names[kind]}", f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"])
+    old = sum(sum(unit.values()) for unit in before.values())
+    new = sum(sum(unit.values()) for unit in after.values())
+    rows.append(["all", f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"])
+    print_table(heads, rows)
+
+
+def main():
+    arguments = sys.argv[1:]
+    before = None
+    if "--before" in arguments:
+        at = arguments.index("--before")
+        before = arguments[at + 1:at + 3]
+        if len(before) != 2:
+            fail("--before needs INSTANCES.tsv and NETLIST.v")
+        del arguments[at:at + 3]
+    if len(arguments) not in (2, 3):
+        fail("usage: power_table.py INSTANCES.tsv NETLIST.v [REPORT.json] [--before INSTANCES.tsv NETLIST.v]")
+    table, leakage, counts, tree = tabulate(arguments[0], arguments[1])
+    if before:
+        compare(tabulate(*before)[0], table)
+        if len(arguments) == 3:
+            print("sign-off figures after: " + check_figures(arguments[2], table))
+        return
+
+    units = unit_order(table)
     heads = ["unit", "SRAM", "clock tree", "flops", "hold, scan", "hold, functional", "logic", "total", "of it leakage"]
     rows = []
     totals = collections.defaultdict(float)
@@ -205,38 +273,16 @@ def main():
                     + [f"{sum(values):.3f}", f"{leakage[unit]:.3f}"])
     rows.append(["total"] + [f"{totals[kind]:.3f}" for kind in KINDS]
                 + [f"{sum(totals[kind] for kind in KINDS):.3f}", f"{totals['leakage']:.3f}"])
-    widths = [max(len(str(row[column])) for row in rows + [heads]) for column in range(len(heads))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(head.ljust(width) for head, width in zip(heads, widths)))
-    print(rule)
-    for row in rows:
-        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
-    print(rule)
+    print_table(heads, rows)
     flops = sum(counts[unit]["sequential"] for unit in units)
     print(f"\nmW from the instance table, Liberty only; {flops} flops, "
           f"{sum(counts[u]['clock'] for u in units)} clock tree cells, "
           f"{counts['hold buffers']['hold_scan']} hold buffers on scan links, "
           f"{counts['hold buffers']['hold_functional']} on functional paths")
-
     print("clock tree: " + ", ".join(f"{group} {count} cells {value:.3f} mW"
                                      for group, (count, value) in sorted(tree.items())))
-
-    if len(sys.argv) == 4:
-        figures = json.load(open(sys.argv[3])).get("figures")
-        if not figures:
-            fail(f"{sys.argv[3]}: no figures")
-        names = ["power_mw", "macro_power_mw", "clock_power_mw", "sequential_power_mw",
-                 "combinational_power_mw", "leakage_power_mw"]
-        missing = [name for name in names if name not in figures]
-        if missing:
-            fail(f"{sys.argv[3]}: no {', '.join(missing)}")
-        logic = figures["clock_power_mw"] + figures["sequential_power_mw"] + figures["combinational_power_mw"]
-        logic_table = sum(totals[kind] for kind in KINDS if kind != "sram")
-        if abs(logic_table - logic) > 0.01 * logic:
-            fail(f"the table's logic, {logic_table:.3f} mW, is not the sign-off's {logic:.3f} mW")
-        print("sign-off figures: " + ", ".join(f"{name} {figures[name]:.2f}" for name in names)
-              + f", logic_power_mw {logic:.2f}")
+    if len(arguments) == 3:
+        print("sign-off figures: " + check_figures(arguments[2], table))
 
 
 if __name__ == "__main__":
