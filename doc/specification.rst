@@ -147,10 +147,54 @@ synchronized request that qualifies them arrives two edges later.
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1
 and both clocks run at 100 MHz. Clock gates are ``bds_clock_gate`` instances
-of ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on the test enable. The gated
-groups are the configuration sets, the quality table, the candidate table and
-each of the eight accumulate rows of the lanes, which together hold more than
-half of the flops and are idle in most cycles.
+of ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on the test enable, so every gate is
+open while ``scan_en`` is 1. A gate's enable is the condition under which the
+registers behind it load. Where one gate serves registers with different load
+conditions, its enable is their union, and a register whose own condition is
+false in a cycle that opens the gate takes its own value back. Every register
+therefore holds the same value in every cycle as it would on an ungated clock.
+
+.. list-table:: Clock gates of ``clk``
+   :header-rows: 1
+
+   * - Unit
+     - Gated groups
+   * - ``bds_sram``
+     - each SRAM's clock pin, enabled by its ``ce_in``
+   * - ``bds_regs``
+     - the configuration sets, the event counters, the drain time, the
+       level-16 figures and the read data of the port
+   * - ``bds_quality_table``
+     - each entry's sum, and the valid bits in groups of 16
+   * - ``bds_enumerator``
+     - the hashing, multiply, divide and quality-sum registers, each on its
+       step of the sequence
+   * - ``bds_selector``
+     - the candidate table, the new candidate and the compare results
+   * - ``bds_dispatch``
+     - the descriptor, the charge counts and masks, the awaited results and
+       the drain count
+   * - ``bds_reg_order``
+     - the setup, search, split, walk and entry registers on their steps, and
+       the REG list in eight rows
+   * - ``bds_assembler``
+     - the descriptor and sequence registers, the align stage, the ring
+       entries' data, the lanes' read, align, accumulate, header, output and
+       skid rows (the output and skid rows in groups of eight lanes)
+
+The gate in ``bds_sram`` runs the SRAM's clock only in cycles that access the
+bank, a demapper write or a read, which are the cycles in which ``ce_in`` is
+high. The SRAM view charges its clock pin 1.345 pJ on each edge whether or not
+``ce_in`` is high, so an ungated bank takes 2.65 mW at 983.04 MHz, and a gated
+one that share of it. The macro sees a rising edge in exactly the cycles in
+which it would have sampled ``ce_in`` high, and keeps ``rd_out`` in the
+others as it does with ``ce_in`` low, so the read data are the same in every
+cycle. ``ce_in`` stays on the enable too. The enable leaves the same logic
+that drives ``ce_in`` (a bank's write decode ORed with its read request), and
+the gate's latch takes it while ``clk`` is low. A write and a read of one bank
+in the same cycle give one edge, with the write's address, and the read is
+repeated in the next cycle as before. In ``shift`` the gates are open and the
+SRAMs see every edge, as without them.
 
 A ``clk`` reset alone clears the occasion state, the candidate table, the
 counters, the arm bits and the row bus, and empties both buffers. The core
@@ -732,9 +776,12 @@ The ``clk`` tree is rooted near the centre of its sinks, which the clock
 script computes from the placed flops and SRAM clock pins, and is fed from
 the ``clk`` pin on the east edge. Its trunk and upper levels use large
 buffers on M5 and above, and insertion at SS is aimed at 300 ps. The SRAMs'
-clock pins hang on the register tree beside a leaf buffer, with no separate
-macro tree, so the SRAM read path and the hold into the SRAM inputs see
-little skew. Port budgets count from the mean arrival at the port
+clock gates hang on the register tree in place of a leaf buffer, with no
+separate macro tree: each gate is an ``ICGx4_ASAP7_75t_L`` at its SRAM's clock
+pin, fed by a branch buffer beside the parent of the nearest leaf that drives
+ungated flops. The SRAM is then clocked with the registers, so the SRAM read
+path and the hold into the SRAM inputs see little skew, and the gate's enable
+is timed against a clock one leaf earlier than the registers'. Port budgets count from the mean arrival at the port
 registers, and the tree keeps those registers within 30 ps of their mean.
 Clock slew at register pins is kept below 60 ps at the typical corner.
 
