@@ -377,3 +377,37 @@ runs compare their main figures with it.
      - 0
      - 15,115
      - 90,744
+   * - `r32 <r32_sram_clock_gates.rst>`_
+     - c66b83e
+     - layout to the final database, power and goals alone: 27.54 mW,
+       logic 13.47 mW
+     - +31.6
+     - 0
+     - +10.9
+     - 0 at first, 0 after repair
+     - 0
+     - 15,011
+     - 90,484
+   * - `r33 <r33_control_gates.rst>`_
+     - 18303e1
+     - layout to the final database, power and goals alone: 25.54 mW,
+       logic 11.47 mW, both goals met
+     - +20.7
+     - 0
+     - +10.0
+     - 1 at first, 1 after repair
+     - 0
+     - 15,020
+     - 90,416
+   * - `r34 <r34_builder_assembler_gates.rst>`_
+     - 2ddc26f (layout with the REG list as one array), 2ddc26f (function
+       checks)
+     - layout to the final database, power and goals alone: 22.80 mW,
+       logic 8.74 mW; mutants passed with no survivor
+     - +35.2
+     - 0
+     - +10.5
+     - 2 at first, 3 after repair
+     - 0
+     - 15,031
+     - 89,434
