@@ -115,6 +115,63 @@ def ungated_macros(text, gates, macros):
     return text
 
 
+def name_rules(path):
+    """Rules from lines 'NEW OLD', where [i] in NEW matches an index and [expression] in OLD computes one."""
+    rules = []
+    with open(path) as file:
+        for line in file:
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 2:
+                sys.exit(f"eqcheck.py: {path}: expected a new and an old name: {line.strip()}")
+            new, old = words
+            pattern = ""
+            for part in re.split(r"(\[[a-z]\w*\])", new):
+                if re.fullmatch(r"\[[a-z]\w*\]", part):
+                    pattern += rf"\[(?P<{part[1:-1]}>\d+)\]"
+                else:
+                    pattern += re.escape(part)
+            rules.append((new, re.compile(pattern + r"(?=\$|$)"), old))
+    return rules
+
+
+def index_value(expression, indices):
+    if not re.fullmatch(r"[\w\s+*()-]+", expression):
+        sys.exit(f"eqcheck.py: an index may be computed with + - * alone: {expression}")
+    return eval(expression, {"__builtins__": {}}, indices)
+
+
+def renamed_registers(text, rules, reference_text):
+    """The netlist with the registers named as in the reference, which guides the pairing alone."""
+    reference_names = set(re.findall(r"^\s*\w+\s+\\?([^\s$(]+)", reference_text, flags=re.M))
+    counts = {new: 0 for new, _, _ in rules}
+    missing = []
+
+    def rename(match):
+        name = match.group(2)
+        for new, pattern, old in rules:
+            found = pattern.match(name)
+            if not found:
+                continue
+            indices = {key: int(value) for key, value in found.groupdict().items()}
+            target = re.sub(r"\[([^\]]+)\]", lambda index: f"[{index_value(index.group(1), indices)}]", old)
+            counts[new] += 1
+            if target not in reference_names:
+                missing.append(target)
+            return f"{match.group(1)}\\{target}{name[found.end():]}"
+        return match.group(0)
+
+    text = re.sub(r"^(\s*\w+\s+)\\(\S+)", rename, text, flags=re.M)
+    for new, count in counts.items():
+        print(f"eqcheck.py: {count} registers {new} named as in the reference", flush=True)
+    if not all(counts.values()):
+        sys.exit("eqcheck.py: a rule of the register names matches no register")
+    if missing:
+        sys.exit(f"eqcheck.py: {len(missing)} renamed registers are not in the reference, such as {missing[0]}")
+    return text
+
+
 def linked(source, target):
     try:
         os.link(source, target)
@@ -131,6 +188,7 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--register-names", help="file of rules that give registers of the netlist their name in the reference")
     parser.add_argument("--wall", type=int, default=1200, help="seconds")
     parser.add_argument("--gates-as-enables", action="store_true",
                         help="a clock gate of the netlist may stand for a load enable of the reference")
@@ -185,6 +243,8 @@ def main():
         gates = clock_gate_pins(libs)
         text = ungated_macros(text, gates, args.macro_enable)
         reference_text = ungated_macros(reference_text, gates, args.macro_enable)
+    if args.register_names:
+        text = renamed_registers(text, name_rules(args.register_names), reference_text)
     with open(reference_file, "w") as file:
         file.write(reference_text)
     with open(os.path.join(inputs, "net.v"), "w") as copy:
