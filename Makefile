@@ -281,6 +281,10 @@ RTL_EQUIV_OPTIONS = --clock clk --clock reg_clk --constant scan_en=0 --remove-po
 # SRAM may be proved as its ce_in.
 RTL_EQUIV_MACRO_ENABLE = fakeram_256x128:clk:ce_in
 
+# Registers that moved into generate blocks are given their release names in the middle
+# proof, because the check pairs registers by name and found no relation without them.
+RTL_EQUIV_REGISTER_NAMES = tests/equiv/release_1.2_registers.txt
+
 rtl-equiv: $(RTL_EQUIV_DIR)/passed
 
 $(RTL_REFERENCE_DIR)/rtl:
@@ -298,7 +302,7 @@ $(RTL_REFERENCE_RESULTS)/1_synth.v: $(RTL_REFERENCE_RESULTS).inputs
 	  $(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/rtl_reference_synth.log
 
 $(RTL_EQUIV_DIR).inputs: $(RESULTS_DIR)/1_synth.v $(RTL_REFERENCE_RESULTS)/1_synth.v FORCE
-	$(call stamp,$(RESULTS_DIR)/1_synth.v $(RTL_REFERENCE_RESULTS)/1_synth.v $(VERILOG_FILES) $(RTL_REFERENCE_DIR)/rtl/*.sv $(EQUIV_SCRIPT) $(EQUIV_LIB_FILES),$(EQUIV_VERSION); $(SYNTH_VERSION); wall $(RTL_EQUIV_WALL))
+	$(call stamp,$(RESULTS_DIR)/1_synth.v $(RTL_REFERENCE_RESULTS)/1_synth.v $(VERILOG_FILES) $(RTL_REFERENCE_DIR)/rtl/*.sv $(RTL_EQUIV_REGISTER_NAMES) $(EQUIV_SCRIPT) $(EQUIV_LIB_FILES),$(EQUIV_VERSION); $(SYNTH_VERSION); wall $(RTL_EQUIV_WALL))
 
 $(RTL_EQUIV_DIR)/passed: $(RTL_EQUIV_DIR).inputs
 	@mkdir -p $(LOG_DIR)
@@ -308,7 +312,7 @@ $(RTL_EQUIV_DIR)/passed: $(RTL_EQUIV_DIR).inputs
 	LIB_FILES='$(EQUIV_LIB_FILES)' \
 	  $(EQUIV_RUN) $(RESULTS_DIR)/1_synth.v --work $(RTL_EQUIV_DIR)/step \
 	  --reference-netlist $(RTL_REFERENCE_RESULTS)/1_synth.v $(RTL_EQUIV_OPTIONS) \
-	  --gates-as-enables --macro-enable $(RTL_EQUIV_MACRO_ENABLE) 2>&1 | tee $(LOG_DIR)/rtl_equivalence_step.log
+	  --gates-as-enables --macro-enable $(RTL_EQUIV_MACRO_ENABLE) --register-names $(RTL_EQUIV_REGISTER_NAMES) 2>&1 | tee $(LOG_DIR)/rtl_equivalence_step.log
 	VERILOG_FILES='$(VERILOG_FILES)' LIB_FILES='$(EQUIV_LIB_FILES)' \
 	  $(EQUIV_RUN) $(RESULTS_DIR)/1_synth.v --work $(RTL_EQUIV_DIR)/current \
 	  --stages $(RESULTS_DIR)/1_synth_stages $(RTL_EQUIV_OPTIONS) 2>&1 | tee $(LOG_DIR)/rtl_equivalence_current.log
