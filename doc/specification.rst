@@ -765,9 +765,20 @@ An analysis of the routed grid at a flat 15% activity (63 mW) read 8.2 mV
 (89 mW) it read 22.8 mV (3.3%) on VDD, around an adder cluster below bank 4.
 These are estimates; sign-off's drop check on the workload's power decides.
 
-The SRAMs' clock view charges 1.345 pJ an edge on both edges, about 2.6 mW at
-983.04 MHz whether or not the macro is enabled. Power reports will show this
-figure, while the drop analysis takes the specification's 1.8 mW.
+The SRAMs' clock view charges 1.345 pJ on both edges, about 2.65 mW a bank at
+983.04 MHz with every cycle clocked. The bank's clock gate (section Clocks and
+resets) clocks the SRAM only in the cycles that access it, 13.9% of the
+workload's cycles on each bank, so the power run takes about 0.37 mW a bank
+for the clock pin. The drop analysis still takes the specification's 1.8 mW
+for each SRAM.
+
+The power run on the workload's activity replaces the estimate. Release 1.2
+read 41.51 mW (run r31), 15.9 mW of it in the SRAMs' clock pins. Release 1.3
+reads 22.59 mW (run r35): 14.07 mW in the SRAMs (the specification's 10.8 mW
+and 3.27 mW from their view), 3.25 mW in the clock tree, 2.84 mW in the
+registers and 2.42 mW in the combinational cells, with 0.93 mW of leakage
+within these. ``flow/power_table.py`` splits a run's power by unit and kind,
+and the run records r31 to r35 give the steps.
 
 Clock tree
 ==========
@@ -804,8 +815,9 @@ The stitching reads the flops in a snake over bands of 16 rows, before the
 clock tree exists, so that successive flops of a chain often hang on
 different clock leaves, many of them behind different clock gates. A QN to
 SI link is a short wire, and where the next flop is clocked later than the
-one before it, shift misses hold at FF: in run r28, 7,669 of the block's
-9,322 hold buffers lead to a scan input. An order by clock leaf after the tree
+one before it, shift misses hold at FF: in run r35, 7,727 of the block's
+10,316 hold buffers lead to a scan input. They toggle only with the flop
+before them and take 0.06 mW of the workload's power. An order by clock leaf after the tree
 took 60% of the hold buffers away but lowered neither the power nor the
 edges left over after global routing's repair, and was not kept
 (``runs/r18_scan_order.rst``, ``runs/r20_signoff.rst``).

@@ -411,3 +411,25 @@ runs compare their main figures with it.
      - 0
      - 15,031
      - 89,434
+   * - `r35 <r35_release.rst>`_
+     - 2e503e3
+     - ``make signoff`` from an empty build, SIGNOFF PASS with 28 checks
+       and the lock; release 1.3, 22.59 mW, logic 8.52 mW
+     - +32.5 (+40.5 sign-off)
+     - 0
+     - +10.2 (+9.4 sign-off)
+     - 0 at first, 1 after repair
+     - 0
+     - 14,859
+     - 89,039
+   * - `r36 <r36_release_equivalence.rst>`_
+     - 2ddc26f against be1ab85, and c66b83e, 18303e1 between
+     - equivalence at the ports: the SRAM and control-unit gates proved, the
+       list builder and assembler step without an answer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
