@@ -516,8 +516,13 @@ level-16 read-cycle goal over every CORESET type then changed ``bds_reg_order``
 run r08. The same goal then changed the row weight of the REG numbering of
 3-symbol CORESETs with bundles of 3 and R = 6 in ``bds_reg_order`` (run r25),
 and ``bds_regs`` reports the new numbering with a new ``ID`` (Seremban-BDS
-design review table, section Bank numbering review). The outline stayed as
-frozen, and the placed design of run r28 takes 62.9% instead of 56.2%.
+design review table, section Bank numbering review). The power goals of
+release 1.3 then put clock gates into ``bds_sram``, ``bds_regs``,
+``bds_quality_table``, ``bds_enumerator``, ``bds_selector``,
+``bds_dispatch``, ``bds_reg_order``, ``bds_assembler`` and ``bds_lane``, and
+bounded the list builder's table reads (runs r32 to r34, Seremban-BDS design
+review table, section Clock gating review). The outline stayed as frozen, and
+the placed design of run r35 takes 62.0% instead of 56.2%.
 
 The outline was fixed at freeze from the placed design of run r03 after the
 scan swap, whose cells, taps and SRAMs take 20,032 um2. At 56% that asks for
