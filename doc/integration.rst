@@ -8,59 +8,79 @@ on a 512-bit row bus along its south edge, takes their results and the host's
 register port on its east edge, and holds six SRAMs along its north edge. The
 modem carries one instance.
 
-Every figure names its run. The figures come from run r28, one
-``make signoff`` on a clean clone of commit 1fafbdf with an empty build
-folder, and release 1.2 is cut from it. The few figures measured only on the
-views of run r10 (release 1.0, commit 00a51e5) or on the earlier layout of
-run r06 say so, because their checks were not repeated on r28. The tables of pins are generated from r28's routed database
-and are rewritten by ``make integration-tables``.
+Every figure names its run. The figures come from run r35, one
+``make signoff`` on a clean clone of commit 2e503e3 with an empty build
+folder, and release 1.3 is built from it. Figures that r35 did not measure
+name their own run: release 1.2's run r28 (commit 1fafbdf), the views of
+run r10 (release 1.0, commit 00a51e5) or the earlier layout of run r06. The
+tables of pins are generated from r35's routed database and are rewritten by
+``make integration-tables``.
 
-Change against release 1.1
+Change against release 1.2
 --------------------------
 
-Release 1.2 numbers the REGs of one mapping differently. In CORESETs of
-3 symbols with REG bundles of 3 and an interleaver size of 6, the row weight
-is now w = 3, where release 1.1 took w = 6/L_B - 1 = 1 (Seremban-BDS
-interface, section REG numbering within a CCE). Every other mapping is
-numbered as before. The block never checks the bank that a beat carries, so
-a demapper that still numbers such a CORESET by the older rule writes its
-REGs into the wrong banks, and every candidate of that CORESET is decoded
-from wrong LLRs with no error reported. The demapper must number REGs by the
-rule of the ``ID`` that it reads, and ``ID`` now reads 0x42445302 in place
-of release 1.1's 0x42445301.
+Release 1.3 lowers the block's power. Each SRAM's clock is gated on the
+access of its bank, by an ``ICGx4_ASAP7_75t_L`` at the SRAM's clock pin that
+takes the place of a leaf buffer of the ``clk`` tree and is enabled with the
+bank's ``ce_in``. Most register groups that were clocked on every edge in
+release 1.2 now stand behind clock gates on their load conditions, in the
+enumerator, dispatch, the selector, the register block, the quality table,
+the list builder and the row assembler (Seremban-BDS specification, sections
+Clocks, resets and modes, and Clock tree). The routed netlist of r35 holds 520
+clock gates, six of them at the SRAMs, against 422 in r28.
 
-With the new numbering a lone level-16 candidate takes 27 read cycles in all
-21 CORESET types, which meets the specification's goal, and the workload's
-level-16 candidates take at most 33 under load (r28). Pins, outline and
-supply straps are unchanged, since the flow differs from release 1.1's only
-in the placement density, and r28's LEF pins equal those of r25. The lower
-density moved the cells, and the figures below changed.
+The RTL is designed to be cycle-exact against release 1.2, which means that
+every output takes the same value in every cycle for the same inputs. Ports,
+pins, outline, supply straps, the interface and the register map are
+unchanged, and r35's LEF is the same file as r28's. ``ID`` still reads
+0x42445302. In four-state simulation some gated registers hold a known value
+after power-up where release 1.2 held x until their first load, and no port
+is x where release 1.2 was known.
 
-.. list-table:: Layout figures of release 1.1 and release 1.2
+Release 1.2 changed the REG numbering of one mapping against release 1.1.
+In CORESETs of 3 symbols with REG bundles of 3 and an interleaver size of 6,
+the row weight is w = 3, where release 1.1 took w = 6/L_B - 1 = 1
+(Seremban-BDS interface, section REG numbering within a CCE). The block
+never checks the bank that a beat carries, so a demapper that still numbers
+such a CORESET by the rule of release 1.1 (``ID`` 0x42445301) writes its REGs
+into the wrong banks, and every candidate of that CORESET is decoded from
+wrong LLRs with no error reported. The demapper must number REGs by the rule
+of the ``ID`` that it reads.
+
+The new gates moved the cells and the clock tree, and the figures below
+changed. Release 1.2's power was measured in r28 before the workload gained
+its back-to-back section, and on the current workload the layout of r28
+reads 41.51 mW, of which 13.78 mW is logic (run r31).
+
+.. list-table:: Layout figures of release 1.2 and release 1.3
    :header-rows: 1
 
    * - Figure
-     - r21 (release 1.1)
      - r28 (release 1.2)
+     - r35 (release 1.3)
    * - setup slack at SS, hold slack at FF, after extraction
-     - +68.9 ps, +10.2 ps
      - +57.7 ps, +11.6 ps
+     - +40.5 ps, +9.4 ps
    * - ``clk`` insertion at SS, mean and port registers from the mean
-     - 298.7 ps, within 23.5 ps
      - 298.6 ps, within 14.5 ps
+     - 287.7 ps, within 22.3 ps
    * - ``reg_clk`` insertion at SS, mean
-     - 144.3 ps
      - 140.2 ps
+     - 135.1 ps
    * - cells after routing, without macros, taps and fill, and their SLVT
        share
-     - 91,417, 2.03%
      - 90,744, 2.96%
+     - 89,039, 2.41%
    * - power on the workload at TT (estimate)
-     - 40.53 mW
-     - 40.83 mW
+     - 40.83 mW (41.51 mW on the current workload, r31)
+     - 22.59 mW
+   * - logic power, that is clock network, registers and combinational
+       logic (estimate)
+     - 13.17 mW (13.78 mW on the current workload, r31)
+     - 8.52 mW
    * - static drop of the block alone, VDD and VSS (estimate)
-     - 5.16 mV, 4.86 mV
      - 6.90 mV, 5.53 mV
+     - 3.46 mV, 4.05 mV
 
 Macro
 -----
@@ -74,19 +94,19 @@ Macro
    * - outline
      - 245.376 x 153.360 um (37,631 um2), a rectangle of 1.6:1, fixed at RTL
        freeze
-     - r28
+     - r35
    * - core inside the outline
      - 241.056 x 149.040 um (35,927 um2), 2.160 um from every die edge
-     - r28
+     - r35
    * - orientation
      - R0 only, as the LEF gives it
      -
    * - signal layers
      - M2 to M7 inside, pins on M4 and M5
-     - r28
+     - r35
    * - supply layers
      - rails on M1 and M2, straps on M8 and M9, supply pins on M9
-     - r28
+     - r35
 
 The macro must be placed in R0. The row bus on the south edge faces the
 decoders, which abut it, and lane 0 must stay at the west end, so neither
@@ -293,42 +313,48 @@ the block's clock pin.
      - Run
    * - ``clk``
      - SS
-     - 298.6
-     - 286.7 to 320.6
-     - within 14.5 (1,380 registers)
-     - r28
+     - 287.7
+     - 267.8 to 316.7
+     - within 22.3 (852 registers)
+     - r35
    * - ``clk``
      - FF
-     - 189.3
-     - 183.2 to 200.0
-     - within 5.4
-     - r28
+     - 177.2
+     - 167.5 to 191.5
+     - within 11.7
+     - r35
    * - ``reg_clk``
      - SS
-     - 140.2
-     - 138.7 to 141.7
-     - within 1.5 (79 registers)
-     - r28
+     - 135.1
+     - 133.3 to 136.8
+     - within 1.8 (78 registers)
+     - r35
    * - ``reg_clk``
      - FF
-     - 86.5
-     - 83.0 to 89.7
-     - within 3.5
-     - r28
+     - 83.1
+     - 81.1 to 85.2
+     - within 2.1
+     - r35
 
 These are the project's own clock report on the routed database with
 extracted parasitics. The sign-off command's clock check measures the
-arrivals in its own way and gives a ``clk`` mean of 301.8 ps at SS and
-192.1 ps at FF, with the farthest port register 13.9 ps and 5.8 ps late
-(``u_assembler.gen_ring[15].data_q[61]`` at SS and
-``u_dm_input.gen_entry[1].entry_r[110]`` at FF). For ``reg_clk`` it
-gives 141.3 ps and 87.2 ps, with every port register within 3.5 ps (r28).
+arrivals in its own way and gives a ``clk`` mean of 290.0 ps at SS and
+179.3 ps at FF, with the farthest port register 21.2 ps and 11.4 ps late
+(``u_assembler.gen_ring[8].data_q[2]`` at SS and ``u_dm_input.ready_q`` at
+FF). For ``reg_clk`` it gives 136.0 ps and 83.9 ps, with every port register
+within 2.1 ps (r35). Release 1.2 counted 1,380 port registers of ``clk``
+(r28). In release 1.3 ``rb_ready`` reaches the enables of the skid rows'
+clock gates instead of the skid registers, which are therefore no longer
+port registers.
 
-The SRAM clock pins hang on the ``clk`` register tree and see 290.4 to
-311.4 ps at SS and 187.3 to 199.2 ps at FF. Against the mean they lie
-between 8.2 ps early and 12.8 ps late at SS, and between 2.0 ps early and
-9.9 ps late at FF (r28). The view constraints carry this reference point
-to the parent, as described under Views.
+Each SRAM clock pin is driven by its own clock gate, which hangs on the
+``clk`` register tree in place of a leaf buffer and opens only in the cycles
+that access its bank. The SRAM clock pins see 303.9 to 309.9 ps at SS and
+183.9 to 194.6 ps at FF, which is 16.2 to 22.1 ps late against the mean at SS
+and 6.7 to 17.4 ps late at FF (r35). In scan shift (``scan_en`` at 1) every
+clock gate is open, those of the SRAMs included. The port budgets are
+unchanged from release 1.2, and the view constraints carry their reference
+point to the parent, as described under Views.
 
 The budgets below are the external delays of the block's constraints in
 functional mode. An input's maximum is the time after the reference edge by
@@ -422,16 +448,17 @@ In functional mode ``scan_en`` must be held at 0 as a static level. The
 functional constraints set it constant, equivalence was proved with it at 0,
 and a change of ``scan_en`` while ``clk`` runs is timed in no mode. In scan
 shift it is held at 1 for the whole load and unload. It has a buffer tree of
-its own inside the block, and with it at 1 every clock gate stays open.
-Capture cycles run with ``scan_en`` at 0. No capture mode is signed off
-separately.
+its own inside the block, and with it at 1 every clock gate stays open, so
+every flop and every SRAM sees each edge of its clock. Capture cycles run
+with ``scan_en`` at 0, in which the gates follow their enables. No capture
+mode is signed off separately.
 
 Every flop except the four reset synchronizer flops is a scan flop of the
 kit's ``SDFHx1_ASAP7_75t_L``, whose only output is QN, so each chain inverts
 at every stage. No chain crosses between the clocks, and no chain ends on a
 synchronizer's first stage.
 
-.. list-table:: Scan chains (r28)
+.. list-table:: Scan chains (r35)
    :header-rows: 1
 
    * - Chains
@@ -447,7 +474,7 @@ synchronizer's first stage.
      - ``reg_clk``
      - 82
 
-A full load takes 1,170 shifts, about 11.7 us at 100 MHz. Run r28's shift
+A full load takes 1,170 shifts, about 11.7 us at 100 MHz. Run r35's shift
 check pushed a pattern through all 17 chains (18,797 flops, 1,426 shifts) on
 the routed netlist, and every chain passed.
 
@@ -524,11 +551,13 @@ with every strap held ideal over its whole length. The drop along the straps
 themselves therefore belongs to the level above. As an estimate from the
 strap's shape, not from a run, a strap of 1.6 x 149 um has about 93 squares,
 or about 37 ohm at the 0.401 ohm a square that the sign-off analysis takes
-for M9. With r28's 40.8 mW at 0.7 V, about 58 mA spread over 29 straps, and
-each strap fed only at its two ends, its middle would drop about 9.4 mV. That
-is more than the 7.1 mV that r28 leaves to the levels above on VDD and the
-8.5 mV on VSS, so the parent must feed the straps along their length with V9
-from the Pad layer.
+for M9. With r35's 22.6 mW at 0.7 V, about 32 mA spread over 29 straps, and
+each strap fed only at its two ends, its middle would drop about 5.2 mV. That
+fits within the 10.5 mV that r35 leaves to the levels above on VDD and the
+9.9 mV on VSS, but leaves the parent less than 5 mV on VSS for its own grid.
+With every bank accessed in every cycle the block would draw about 36 mW, as
+derived below, and the strap alone would drop about 8.3 mV. The parent should
+therefore feed the straps along their length with V9 from the Pad layer.
 
 .. list-table:: Power and static drop
    :header-rows: 1
@@ -537,48 +566,64 @@ from the Pad layer.
      - Value
      - Run
    * - power on the workload's activity at TT
-     - 40.83 mW, an estimate with the SRAMs on their typical view and no
+     - 22.59 mW, an estimate with the SRAMs on their typical view and no
        glitch power
-     - r28
+     - r35
    * - share of the six SRAMs
-     - 27.66 mW, of which 10.8 mW is the specification's 1.8 mW for each
+     - 14.07 mW, of which 10.8 mW is the specification's 1.8 mW for each
        SRAM
-     - r28
+     - r35
    * - share of the registers, the clock network and the combinational logic
-     - 6.42 mW, 4.68 mW and 2.06 mW
-     - r28
+     - 2.84 mW, 3.25 mW and 2.42 mW, together 8.52 mW of logic
+     - r35
    * - internal, switching and leakage power from the Liberty views of the
        cells and SRAMs, which leave out the 10.8 mW
-     - 24.86 mW, 4.22 mW and 0.95 mW
-     - r28
+     - 7.25 mW, 3.60 mW and 0.93 mW
+     - r35
    * - static drop of the block alone, VDD
-     - 0.986% of 0.7 V, 6.90 mV (estimate, as the power)
-     - r28
+     - 0.495% of 0.7 V, 3.46 mV (estimate, as the power)
+     - r35
    * - static drop of the block alone, VSS
-     - 0.791% of 0.7 V, 5.53 mV (estimate, as the power)
-     - r28
+     - 0.579% of 0.7 V, 4.05 mV (estimate, as the power)
+     - r35
    * - specification's limit per rail, the whole chain
      - 2%, 14 mV at the typical corner (0.7 V, 25 C)
      -
    * - left to the levels above, VDD
-     - 1.014%, about 7.1 mV
-     - r28
+     - 1.505%, about 10.5 mV
+     - r35
    * - left to the levels above, VSS
-     - 1.209%, about 8.5 mV
-     - r28
+     - 1.421%, about 9.9 mV
+     - r35
 
 The drops of the levels add, so the parent's drop from its supply to the
 block's M9 straps, the drop along the straps and any level above the parent
 must together stay within the share left over. The activity comes from the
-testbench's workload run, eight back-to-back monitoring occasions in
-CORESETs of 96 and 128 CCEs with UE-specific and common search spaces, the
-demapper streaming into whichever buffer is free, simulated without cell
-delays, over 11,967 ns in r28. The SRAMs' power is only what their
-typical-only view and the specification's 1.8 mW for each SRAM give, which
-is not a sign-off figure, so the power and both drops are estimates. The
-worst VDD drop lies at bank 4's SRAM clock buffer near (120.3, 150.9) um,
-at the north edge between banks 4 and 5, and the worst VSS drop at a ``clk``
-leaf buffer near (133.1, 130.1) um, also between banks 4 and 5 (r28).
+testbench's workload run, simulated without cell delays over 20,854 ns in r35.
+It holds eight back-to-back monitoring occasions in CORESETs of 96 and 128
+CCEs with UE-specific and common search spaces, two level-16 candidates read
+with no demapper traffic, and ten back-to-back occasions of 96 CCEs, one for
+each CCE-to-REG mapping. In both back-to-back parts the demapper streams into
+whichever buffer is free. The last part was added after r28, which measured
+the first two parts over 11,967 ns.
+
+The SRAMs' clock power now follows the rate at which the workload accesses
+each bank. The SRAM view charges 1.345 pJ on each clock edge, so a bank
+clocked in every cycle takes 2.65 mW, as every bank did in release 1.2. In the
+workload each bank is accessed in 13.9% of the cycles (r35), and the six SRAMs
+take 3.27 mW from their view. A parent whose own traffic accesses the banks
+more often will read more, up to 2.65 mW a bank for the clock pin alone, or
+about 13.7 mW more for the block than on the workload. The drop analysis takes
+each SRAM at the specification's 1.8 mW plus its view's power on the workload,
+2.34 to 2.36 mW in r35, so it does not cover a higher access rate. Release
+1.2, whose SRAMs were clocked in every cycle, read 6.90 mV on VDD (r28).
+
+The SRAMs' power is only what their typical-only view and the
+specification's 1.8 mW for each SRAM give, which is not a sign-off figure,
+so the power and both drops are estimates. The worst VDD drop lies at a
+``clk`` leaf buffer near (153.4, 81.8) um, just east of bank 5, and the worst
+VSS drop at a ``clk`` tree buffer near (77.4, 109.1) um, in the channel
+between banks 2 and 3 (r35).
 
 Views
 -----
@@ -649,15 +694,16 @@ The views have these known limits:
   propagated clocks. With ideal clocks OpenSTA takes that insertion out
   again. In a probe top that holds the macro alone with r10's SS model and a
   5 fF load, ``rb_tag[9]`` read 114.7 ps ideal and 413.7 ps propagated. This
-  probe was run on r10's views only and was not repeated on r28's.
+  probe was run on r10's views only and was not repeated on r28's or
+  r35's.
 * The model gives each output pin the capacitance of the block's own wire to
-  it (up to 29.4 fF, on ``scan_out[2]``, in r28's SS model), and indexes the
+  it (up to 29.8 fF, on ``scan_out[4]``, in r35's SS model), and indexes the
   clock-to-output tables by the whole net's capacitance, that pin included.
   OpenSTA adds the driver pin's capacitance to the net and so reads the
   block's own timing. A timer that left it out would be optimistic. Read
   from r10's SS tables at 5 fF with and without the pin's capacitance, the
   error was up to 111 ps (``scan_out[13]``). That reading was not repeated
-  on r28's models.
+  on the models of r28 or r35.
 * ``scan_en`` has no arc in the functional models, because it is constant
   there. ``rb_tag[7]`` and ``rb_tag[8]`` have none, because they are 0 by the
   tag's format.
@@ -689,14 +735,14 @@ interpolation between load points. Where it is more than 2 ps pessimistic it
 is listed, and beyond 20 ps it fails as a model of another corner or
 database.
 
-In r28 the check passed. The LEF's 798 pins (134 on the east edge and 130
+In r35 the check passed. The LEF's 798 pins (134 on the east edge and 130
 on the west edge on M4, 532 on the south edge on M5, and 29 straps of each
 supply on M9) agree with the routed DEF, and its size equals the die. The
-netlist's 90,750 instances equal the routed DEF's, whose other 113,940 cells
-are fill, decap and tap cells. Every driver with a load has parasitics in
-both SPEF files, and the 349 drivers without parasitics drive no load.
+netlist's 89,045 instances equal the routed DEF's, whose other 112,527 cells
+are fill, decap and tap cells. The sign-off command found parasitics for
+every one of the 90,830 nets with a load, at every corner (r35).
 
-.. list-table:: Liberty against the block's own timing (r28)
+.. list-table:: Liberty against the block's own timing (r35)
    :header-rows: 1
 
    * - Arcs
@@ -705,38 +751,39 @@ both SPEF files, and the 349 drivers without parasitics drive no load.
      - Largest difference at FF (ps)
    * - setup
      - 212
-     - +2.89 at ``dm_valid``
-     - +2.22 at ``rb_ready[1]``
+     - +3.41 at ``rb_ready[0]``
+     - +1.13 at ``dm_valid``
    * - hold
      - 210
-     - +2.69 at ``rb_ready[0]``
-     - +0.24 at ``rb_ready[1]``
+     - +13.39 at ``rb_ready[0]``
+     - +7.53 at ``rb_ready[0]``
    * - clock to output, latest
      - 579
-     - +0.83 at ``rb_valid[0]``
-     - +0.63 at ``rb_valid[0]``
+     - +0.84 at ``rb_data[296]``
+     - +0.47 at ``rb_valid[0]``
    * - clock to output, earliest
      - 579
-     - +0.53 at ``scan_out[9]``
-     - +0.37 at ``scan_out[9]``
+     - +0.72 at ``rb_tag[15]``
+     - +0.60 at ``rb_tag[15]``
 
 A positive difference is pessimistic, that is the model asks more of the
-parent than the block needs. Four arcs of r28's models were listed as
-pessimistic by more than 2 ps, the setup of ``dm_valid`` (+2.9 ps) and the
-hold of ``rb_ready[0]`` (+2.7 ps) at SS, and the setup of ``rb_ready[0]``
-and ``rb_ready[1]`` (+2.2 ps each) at FF. Each is far below the 20 ps at
-which the check fails. The check keeps each corner's timing of the block in
-``build/seremban_bds/check_views`` (``timing_ss.tsv``, ``timing_ff.tsv``).
+parent than the block needs. Four arcs of r35's models were listed as
+pessimistic by more than 2 ps, the hold (+13.4 ps) and setup (+3.4 ps) of
+``rb_ready[0]`` and the hold of ``rb_ready[1]`` (+2.4 ps) at SS, and the hold
+of ``rb_ready[0]`` (+7.5 ps) at FF. Each is below the 20 ps at which the
+check fails. In r28 the largest was +2.9 ps. The check keeps each corner's
+timing of the block in ``build/seremban_bds/check_views``
+(``timing_ss.tsv``, ``timing_ff.tsv``).
 
-On r28's views both planted faults of ``make check-views-faults`` were
-caught in 36 s, by the same loop with the check's timing kept from r28. The
-moved pin (``rb_data[100]``) was reported with its LEF shape at x = 48.192 um
-against the DEF's 47.616 um, and the removed arc as a setup arc of
-``dm_data[64]`` that the block needs (-93.9 ps at SS) and the Liberty lacks.
-The loop's own failure was shown only on the layout of r06, where, with the
-pin moved by 0 um in a scratch copy of the check, the loop stopped with
-"views check passed with fault pin", as it must. That was not repeated on
-r21 or r28.
+``make check-views-faults`` was not run on r35's views. On r28's views both
+planted faults were caught in 36 s, by the same loop with the check's timing
+kept from r28. The moved pin (``rb_data[100]``) was reported with its LEF
+shape at x = 48.192 um against the DEF's 47.616 um, and the removed arc as a
+setup arc of ``dm_data[64]`` that the block needs (-93.9 ps at SS) and the
+Liberty lacks. The loop's own failure was shown only on the layout of r06,
+where, with the pin moved by 0 um in a scratch copy of the check, the loop
+stopped with "views check passed with fault pin", as it must. That was not
+repeated on r21, r28 or r35.
 
 .. list-table:: Run times of the views check
    :header-rows: 1
@@ -744,6 +791,11 @@ r21 or r28.
    * - Invocation
      - Layout
      - Time
+   * - ``make check-views``, two sessions at one thread, inside
+       ``make signoff``, with another layout job beside it for about four
+       of its minutes
+     - r35
+     - 406 s
    * - ``make check-views``, two sessions at one thread, inside
        ``make signoff``
      - r28
@@ -764,7 +816,7 @@ r21 or r28.
      - 610 s
 
 The rows of r06 were measured on that layout and were not repeated on
-r21 or r28.
+r21, r28 or r35.
 The timing of each corner is kept in the work folder with the hashes of its
 inputs, and is redone only when the netlist, the SPEF, the constraints or the
 timing script change.
@@ -772,12 +824,14 @@ timing script change.
 What was checked at hand-off and what was not
 ---------------------------------------------
 
-Run r28 ended in SIGNOFF PASS, with 27 of the sign-off command's checks
-passed and none open or failed. The goals passed with them, the level-16
-read-cycle goal included. A lone level-16 candidate takes 27 read cycles in
-all 21 CORESET types, which is the specification's limit. The lock, frozen,
-antenna, rebuilt, levels, faults and record checks did not apply to this
-run. The lock check had no lock to compare in the clone.
+Run r35 ended in SIGNOFF PASS, with 28 of the sign-off command's checks
+passed and none open or failed. The goals passed with them: the level-16
+read-cycle goal at 27, the abort at 4 cycles, the outline, and the power
+goals at 22.59 mW (at most 28.0) and 8.52 mW of logic (at most 12.5). A lone
+level-16 candidate takes 27 read cycles in all 21 CORESET types, which is
+the specification's limit. The lock check compared the project's lock. The
+frozen, antenna, rebuilt, levels, faults and record checks did not apply to
+this run.
 
 .. list-table::
    :header-rows: 1
@@ -786,27 +840,27 @@ run. The lock check had no lock to compare in the clone.
      - Result
      - Run
    * - whole sign-off command, ``func`` and ``shift``
-     - SIGNOFF PASS, 27 checks passed, the level-16 read-cycle goal met at
-       27
-     - r28
+     - SIGNOFF PASS, 28 checks passed, the level-16 read-cycle goal met at
+       27 and both power goals met
+     - r35
    * - setup at SS, hold at FF, after extraction
-     - +57.7 ps and +11.6 ps
-     - r28
+     - +40.5 ps and +9.4 ps
+     - r35
    * - the project's own checks: floorplan, lane placement, clock arrivals,
-       SLVT share (2.96%), scan shift, four-state reset
+       SLVT share (2.41%), scan shift, four-state reset
      - all passed
-     - r28
+     - r35
    * - views against the routed database and the block's own timing
-     - passed in 818 s, 1,580 arcs a corner within 2 ps or pessimistic
-     - r28
+     - passed in 406 s, 1,580 arcs a corner within 2 ps or pessimistic
+     - r35
    * - DRC on the judged rules
      - 0 violations on the run's own draw of 80 of the 400 windows
-     - r28
+     - r35
    * - LVS by tracing metal and vias to the cells' pins
      - 0 opens and 0 shorts, 798 port labels on their pins
-     - r28
+     - r35
 
-.. list-table:: Worst paths after extraction (r28)
+.. list-table:: Worst paths after extraction (r35)
    :header-rows: 1
 
    * - Check
@@ -815,26 +869,26 @@ run. The lock check had no lock to compare in the clone.
      - Path
    * - setup, ``func``
      - SS
-     - +57.7
+     - +40.5
      - ``u_assembler.u_reg_order.col_lo_q[4]`` to
-       ``u_assembler.u_reg_order.run_phase_q[3][2]``
+       ``u_assembler.u_reg_order.run_phase_q[2][1]``
    * - hold, ``func`` and ``shift``
      - FF
-     - +11.6
-     - ``u_assembler.u_gold.bits_q[59]`` to the scan input of
-       ``u_assembler.gen_ring[0].data_q[103]``
+     - +9.4
+     - ``u_assembler.pending_level_q[1]`` to the scan input of
+       ``u_assembler.fill_length_q[11]``
    * - setup to an output, ``func``
      - SS
-     - +174.0
-     - ``u_reset_sync.u_stage2`` to ``dm_ready``
+     - +171.7
+     - ``u_reset_sync.u_stage2`` to ``rb_valid[0]``
    * - hold at an output, ``func``
      - FF
-     - +40.8
-     - ``u_assembler.gen_lane[63].u_lane.out_q[3]`` to ``rb_data[507]``
+     - +38.7
+     - ``u_assembler.gen_lane[61].u_lane.out_q[0]`` to ``rb_data[488]``
    * - setup, ``shift``
      - SS
-     - +182.9
-     - ``u_reg_port.core_addr[2]`` to ``u_regs.port_rdata[5]``
+     - +174.7
+     - ``u_reg_port.core_write`` to ``u_regs.gen_counter[1].count_r[13]``
    * - minimum period of an SRAM (estimate)
      - SS
      - +860.2
@@ -847,20 +901,26 @@ an estimate.
 The following were not checked or rest on estimates:
 
 * No parent level exists yet. The SS model was read only by a probe top
-  that holds the macro alone, and no flat timing of the block inside a
+  that holds the macro alone (r10), and no flat timing of the block inside a
   parent has been run.
 * The scan shift mode has no timing model.
 * Timing through the SRAMs, and the power and drop figures, rest on the
-  SRAMs' typical-only view, with a 10% derate in timing.
-* The DRC deck ran on 80 of the die's 400 windows in r28's own draw.
-  With eight more draws (``--seed`` 1 to 8) on r28's GDS, 280 of the 400
-  windows were checked, all passing. Of the 120 left, 73 lie more than half
-  over the SRAMs.
-  Markers in the rules that stock blocks break too were not judged (41,804
-  in 14 rules in r28's own draw). The SRAMs are black boxes in DRC and LVS,
-  checked only as their LEF pins, and LVS traced metal and vias to the cells'
-  pins without device extraction.
+  SRAMs' typical-only view, with a 10% derate in timing. The drop was
+  analysed at the workload's SRAM access rate only.
+* The DRC deck ran on 80 of the die's 400 windows in r35's own draw. The
+  eight further draws (``--seed`` 1 to 8), which brought the checked windows
+  to 280 of the 400, were run on r28's GDS only and not on r35's. Markers in
+  the rules that stock blocks break too were not judged (43,992 in 16 rules
+  in r35's own draw). The SRAMs are black boxes in DRC and LVS, checked only
+  as their LEF pins, and LVS traced metal and vias to the cells' pins without
+  device extraction.
 * Equivalence with the RTL was proved with ``scan_en`` at 0 only, without
-  the ``scan_out`` pins, and 12 of its 57,801 compare points rest on 20,000
-  random cycles instead of a proof (r28).
+  the ``scan_out`` pins, and 12 of its 57,807 compare points rest on 20,000
+  random cycles instead of a proof (r35).
+* Equivalence of the RTL with release 1.2 at the ports was proved for the
+  SRAM clock gates and the control units' gates, and gave no answer for the
+  gates of the list builder and the row assembler (r36). That step rests on
+  the testbench, which gives every figure of release 1.2, and on
+  simulations of both RTLs side by side that found no register differing in
+  any cycle.
 * The drop is static. No dynamic drop or electromigration analysis was run.

@@ -38,6 +38,16 @@ The goals read ``power_mw: 22.586 (at most 28)`` and ``logic_power_mw: 8.517
 proved the survivors equivalent, and set aside the two that it sets aside by
 rule. The record check wrote 18 figures to ``runs/signoff.csv``.
 
+During r35's own checks, from 20:05 to 20:08, a regeneration of the pin
+tables given the build folder by its absolute path found the stage stamps
+changed (they hold the input paths) and ran the layout stages again in r35's
+build folder. The rebuilt database, DEF, GDS, netlist and SPEF have the
+hashes that r35's report and its views' stamp hold, the stage logs and
+reports were rewritten with the same figures, and the stamps were put back,
+so the scan and four-state checks ran on r35's own netlist. The views check
+had read its files before 20:05, and its time of 406 s includes about four
+minutes with that rebuild beside it.
+
 Every own check passed (``8 passed, 0 failed``): the floorplan's items with
 18,797 flops in 17 chains, the lanes (6,374 registers in their columns), the
 clock arrivals (``clk`` 287.7 ps mean at SS with every port register within
