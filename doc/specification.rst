@@ -771,8 +771,8 @@ An analysis of the routed grid at a flat 15% activity (63 mW) read 8.2 mV
 These are estimates; sign-off's drop check on the workload's power decides.
 
 The SRAMs' clock view charges 1.345 pJ on both edges, about 2.65 mW a bank at
-983.04 MHz with every cycle clocked. The bank's clock gate (section Clocks and
-resets) clocks the SRAM only in the cycles that access it, 13.9% of the
+983.04 MHz with every cycle clocked. The bank's clock gate (section Clocks, resets
+and modes) clocks the SRAM only in the cycles that access it, 13.9% of the
 workload's cycles on each bank, so the power run takes about 0.37 mW a bank
 for the clock pin. The drop analysis still takes the specification's 1.8 mW
 for each SRAM.
