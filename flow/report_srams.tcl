@@ -27,12 +27,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set gate ""
   foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
       set gate [[$iterm getInst] getName]
     }
   }
   if {$gate eq ""} {
-    puts "report_srams: FAIL $name has no driver on its clock pin"
+    puts "report_srams: FAIL $name is not clocked by a clock gate"
     exit 1
   }
   set enable [get_pins $gate/ENA]
