@@ -114,6 +114,14 @@ the 198 buffers above the gates that drive other buffers and gates; the 75
 leaves that still drive ungated flops take 0.65 mW. The hold buffers take
 0.50 mW (7,727 on scan links, 2,589 on functional paths).
 
+The largest groups of flops left are the assembler's own registers that load
+in every cycle (1.09 mW: read addresses, flight and capture entries, the
+stage-3 select), the lanes' rows (0.47 mW, gated) and the input buffer
+(0.40 mW). The input buffer's write registers were gated in release 1.2
+already, and their gate is open in about half of the workload's cycles while
+the demapper streams. Its beat counters (22 flops) stay on ``clk``, since
+their exact enable is about 22 levels deep.
+
 .. list-table::
    :header-rows: 1
 
