@@ -775,12 +775,12 @@ check fails. In r28 the largest was +2.9 ps. The check keeps each corner's
 timing of the block in ``build/seremban_bds/check_views``
 (``timing_ss.tsv``, ``timing_ff.tsv``).
 
-``make check-views-faults`` was not run on r35's views. On r28's views both
-planted faults were caught in 36 s, by the same loop with the check's timing
-kept from r28. The moved pin (``rb_data[100]``) was reported with its LEF
-shape at x = 48.192 um against the DEF's 47.616 um, and the removed arc as a
-setup arc of ``dm_data[64]`` that the block needs (-93.9 ps at SS) and the
-Liberty lacks. The loop's own failure was shown only on the layout of r06,
+``make check-views-faults`` ran on r35's views after the run, and both
+planted faults were caught. The moved pin (``rb_data[100]``) was reported
+with its LEF shape at x = 48.192 um against the DEF's 47.616 um, and the
+removed arc as a setup arc of ``dm_data[64]`` that the block needs
+(-107.1 ps at SS) and the Liberty lacks. On r28's views the same faults were
+caught in 36 s. The loop's own failure was shown only on the layout of r06,
 where, with the pin moved by 0 um in a scratch copy of the check, the loop
 stopped with "views check passed with fault pin", as it must. That was not
 repeated on r21, r28 or r35.
