@@ -433,3 +433,14 @@ runs compare their main figures with it.
      -
      -
      -
+   * - `r37 <r35_release.rst>`_
+     - ac29e17 (r35's layout and record)
+     - sign-off with ``--release`` on r35's build, SIGNOFF PASS, 29 passed,
+       record 20 of 20
+     - +40.5 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 1 after repair
+     - 0
+     - 14,859
+     - 89,039

@@ -1,5 +1,5 @@
-r35: release 1.3, built and signed off from an empty build folder
-=================================================================
+r35 and r37: release 1.3, built and signed off from an empty build folder
+=========================================================================
 
 Run r35 is one ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` on a
 clean clone of commit 2e503e3 with an empty build folder, beside the
@@ -155,6 +155,22 @@ their exact enable is about 22 levels deep.
    * - static drop, VDD and VSS
      - 0.99%, 0.79%
      - 0.49%, 0.58%
+
+Release bars, r37
+-----------------
+
+Run r37 is ``signoff run signoff/seremban_bds.toml --release -j 8`` on a
+clone of commit ac29e17, which holds r35's ``runs/signoff.csv`` and the
+bench case of review finding G5 in ``tb/pending``, with r35's build folder
+(``runs/r37_signoff/summary.txt``)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS seremban_bds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``tb/pending`` row has a key of the project's own, which the command does
+not judge, so the release bars passed with it.
 
 Not run
 -------
