@@ -8,7 +8,8 @@ the SRAM clock gates (r32), the control units' gates (r33) and the list
 builder's and assembler's gates (r34). Release 1.3 is cut from it, and
 ``doc/integration.rst`` gives its figures. CI ran beside it on commit
 b081206 in a clean clone with an empty HOME and passed its 7 steps in 25
-minutes, slower than the 13 of an idle machine because of the sign-off run.
+minutes, slowed by the sign-off run. It passed again on commit c3002b4 in 12
+minutes, with two DRC draws beside it.
 
 Result
 ------
