@@ -176,7 +176,9 @@ not judge, so the release bars passed with it.
 Not run
 -------
 
-The extra DRC draws of release 1.2 (``--seed`` 1 to 8) were not repeated on
-r35's layout before this record, so 320 of the 400 windows were not checked
-on it by r35 itself. The planted faults of ``make check-views-faults`` ran on
+r35's own DRC draw checked 80 of the die's 400 windows. Four more draws on
+its GDS (``--seed`` 1 to 4, ``signoff run --only drc -j 3``, 34 to 38
+minutes each) passed and brought the checked windows to 225
+(``runs/r35_signoff/drc_windows.txt``). The other 175 windows were not
+checked on release 1.3's layout, and seeds 5 to 8 were not run. The planted faults of ``make check-views-faults`` ran on
 r35's views after the run, and both were caught.
