@@ -69,7 +69,8 @@ Timing of the gates
 -------------------
 
 Read on r32's routed database with extracted parasitics (SS for setup, FF for
-hold) in a session of the layout tool, from a scratch script that is not kept:
+hold) by ``flow/report_srams.tcl`` (``make report-srams``), and from the
+layout's clock report:
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,7 @@ hold) in a session of the layout tool, from a scratch script that is not kept:
    * - Check
      - Six banks
    * - setup slack at the gates' enable pins, SS
-     - 402 to 529 ps
+     - 402 to 556 ps
    * - hold slack at the gates' enable pins, FF
      - 85 to 112 ps
    * - SRAM clock arrival at SS, against the registers' mean of 278.0 ps
