@@ -908,8 +908,8 @@ The following were not checked or rest on estimates:
   SRAMs' typical-only view, with a 10% derate in timing. The drop was
   analysed at the workload's SRAM access rate only.
 * The DRC deck ran on 80 of the die's 400 windows in r35's own draw, and
-  four further draws (``--seed`` 1 to 4) on r35's GDS brought the checked
-  windows to 225 of the 400, all passing. The other 175 were not checked on
+  eight further draws (``--seed`` 1 to 8) on r35's GDS brought the checked
+  windows to 278 of the 400, all passing. The other 122 were not checked on
   r35's layout. Markers in
   the rules that stock blocks break too were not judged (43,992 in 16 rules
   in r35's own draw). The SRAMs are black boxes in DRC and LVS, checked only

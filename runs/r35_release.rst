@@ -176,9 +176,9 @@ not judge, so the release bars passed with it.
 Not run
 -------
 
-r35's own DRC draw checked 80 of the die's 400 windows. Four more draws on
-its GDS (``--seed`` 1 to 4, ``signoff run --only drc -j 3``, 34 to 38
-minutes each) passed and brought the checked windows to 225
-(``runs/r35_signoff/drc_windows.txt``). The other 175 windows were not
-checked on release 1.3's layout, and seeds 5 to 8 were not run. The planted faults of ``make check-views-faults`` ran on
+r35's own DRC draw checked 80 of the die's 400 windows. Eight more draws on
+its GDS (``--seed`` 1 to 8, ``signoff run --only drc -j 3``, 34 to 46
+minutes each) passed and brought the checked windows to 278
+(``runs/r35_signoff/drc_windows.txt``). The other 122 windows were not
+checked on release 1.3's layout. The planted faults of ``make check-views-faults`` ran on
 r35's views after the run, and both were caught.
