@@ -16,5 +16,9 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 SIM_RUN = poppy sim -nospecify --timescale 1ns/1ps --threads 4 --build-threads 4 --top $(1) -f $(2) $(3)
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 
+# RTL simulation in four states, where the top may be a configuration
+# $(call RTL_SIM_RUN,TOP,FILE_LIST,PLUSARGS)
+RTL_SIM_RUN = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 --top $(1) -f $(2) $(3)
+
 # hooks that the layout stages source, for steps that only this tool has
 export CTS_BALANCE_HOOK = tools/hooks/cts_balance.tcl
