@@ -16,7 +16,7 @@ all: gds views picture
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth check check-faults check-floorplan check-cells equiv rtl-equiv model-test case-check function signoff signoff-run clean FORCE
+.PHONY: all ci synth check check-faults check-floorplan check-cells equiv rtl-equiv model-test case-check bench-wide function signoff signoff-run clean FORCE
 
 # stamps
 # A stage's stamp holds the hashes of its inputs and a line of its settings. It is
@@ -211,7 +211,7 @@ EQUIV_LIB_FILES = $(call liberty_set,LVT RVT SLVT)
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # every step runs, and the last line counts them; the function checks run beside the flow
-CI_STEPS = model-test case-check place check check-faults equiv
+CI_STEPS = model-test case-check bench-wide place check check-faults equiv
 
 ci:
 	@mkdir -p $(LOG_DIR)
@@ -231,6 +231,29 @@ model-test:
 
 case-check:
 	python3 tests/gen_cases.py --check
+
+# the bench on the RTL with a candidate table of 64 entries, the most that the specification
+# accepts; the sign-off bench covers the delivered 44
+# headers and ranking overfill a table of 44, so their expected tables hold at 44 only
+BENCH_WIDE_DIR = $(RESULTS_DIR)/bench_wide
+BENCH_WIDE_TESTS = wide_ranks wide_traffic reg_order limits stale resets slow_host abort workload stalls read_cycles
+BENCH_WIDE_TIMEOUT = 300
+
+bench-wide:
+	@mkdir -p $(BENCH_WIDE_DIR)
+	printf '%s\n' tests/cells/ICGx1_ASAP7_75t_L.v tests/cells/DFFASRHQNx1_ASAP7_75t_L.v $(SRAM_MODEL) \
+	  $(VERILOG_FILES) tb/seremban_bds_tb.sv tests/wide/bench_wide.sv > $(BENCH_WIDE_DIR)/files.f
+	@failed=0; for test in $(BENCH_WIDE_TESTS); do \
+	  log=$(BENCH_WIDE_DIR)/$$test.log; \
+	  timeout $(BENCH_WIDE_TIMEOUT) $(call RTL_SIM_RUN,bench_wide,$(BENCH_WIDE_DIR)/files.f,+test=$$test) > $$log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "$$test: BENCH PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "$$test: failed, see $$log"; \
+	    grep -m 3 '^ERROR' $$log || true; grep '^BENCH FAIL' $$log || tail -n 5 $$log; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 function:
 	signoff run signoff/$(DESIGN_NAME).toml --only $(SIGNOFF_CI_CHECKS) --out $(RESULTS_DIR)/function

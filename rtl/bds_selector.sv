@@ -306,7 +306,7 @@ module bds_selector #(
 
   // read port
   // ranks beyond the table read entry 0; dispatch never asks for them
-  assign read_index = read_rank < 6'(CANDIDATES) ? read_rank : 6'd0;
+  assign read_index = {1'b0, read_rank} < 7'(CANDIDATES) ? read_rank : 6'd0;
 
   always_ff @(posedge clk) begin
     read_first_cce <= first_q[read_index];

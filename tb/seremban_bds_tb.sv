@@ -1,6 +1,10 @@
 `timescale 1ns/1ps
 
-module seremban_bds_tb;
+module seremban_bds_tb #(
+  // the DUT is not handed this, because a netlist has no such parameter, so a
+  // configuration that builds another table size sets both
+  parameter int CANDIDATES = 44
+);
 
   localparam int DRAIN_RESET = 2048;
   localparam int PENDING = 32;
@@ -320,6 +324,11 @@ module seremban_bds_tb;
       if (keyword == "run") begin
         expect_fields(7, $fscanf(fd, "%d %d %d %d %d %d %d", timeout_us, seed, latency[0], latency[1],
                         ready_pct[0], ready_pct[1], dm_pct));
+      end else if (keyword == "table") begin
+        expect_fields(1, $fscanf(fd, "%d", value[0]));
+        if (value[0] != CANDIDATES)
+          fail($sformatf("case file %s is made for a table of %0d entries, the bench has %0d", path,
+                         value[0], CANDIDATES));
       end else if (keyword == "occ") begin
         expect_fields(8, $fscanf(fd, "%d %d %d %d %d %d %d %d", value[0], value[1], value[2], value[3],
                         value[4], value[5], value[6], value[7]));
@@ -1654,8 +1663,8 @@ module seremban_bds_tb;
     rng_dm ^= 32'(seed) * 32'h85eb_ca6b;
     rng_junk ^= 32'(seed) * 32'hc2b2_ae35;
     reg_offset = 1.3 + 0.37 * (seed % 7);
-    $display("test %s, seed %0d, clk period %0.5f ns, reg_clk period %0.3f ns", test_name, seed,
-             period_ns, REG_PERIOD);
+    $display("test %s, seed %0d, clk period %0.5f ns, reg_clk period %0.3f ns, %0d table entries",
+             test_name, seed, period_ns, REG_PERIOD, CANDIDATES);
 
     fork
       run_clk();
