@@ -484,10 +484,13 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
 domain, both active low. Each enters a two-flop synchronizer in its own
 domain with asynchronous clear, so it asserts at once and is released on the
-second rising edge of its clock after the pin rises. A pulse of any width is
-seen. ``dm_ready``, ``rb_valid`` and ``reg_ack`` are each a flop gated by the
-synchronized reset, so they fall as soon as their reset asserts, and no port
-completes a transfer into logic in reset.
+second rising edge of its clock after the pin rises. The synchronizer flops'
+asynchronous set and clear need a minimum pulse of 28 to 53 ps at SS in the
+kit's Liberty for input slews up to 40 ps, and more at slower slews, so a
+shorter pulse can leave part of the block out of reset. ``dm_ready``,
+``rb_valid`` and ``reg_ack`` are each a flop gated by the synchronized reset,
+so they fall as soon as their reset asserts, and no port completes a transfer
+into logic in reset.
 
 A ``clk`` reset alone clears the occasion state, the candidate table, the
 limits, counters and quality sums, the arm bits and the row bus, and frees
@@ -511,7 +514,7 @@ performed. The ``clk`` domain runs on undisturbed.
 The parent must follow this sequence:
 
 1. Assert ``rst_n`` and ``reg_rst_n`` together at power-up, or either alone
-   later. No minimum width is required.
+   later. Hold each low for at least one period of its own clock.
 2. Release them in either order, with both clocks running. Each domain is out
    of reset at the second rising edge of its clock after its pin rises.
 3. After a ``clk`` reset, the host must rewrite both configuration sets and

@@ -33,7 +33,9 @@ Clocks and resets
 
 Each reset is taken through a two-flop synchronizer in its own domain. It
 asserts at once and is released on the second rising edge of its clock after
-the pin rises. A reset pulse of any width is seen.
+the pin rises. Each reset pin must stay low for at least one period of its own
+clock, which covers the minimum pulse width of the synchronizer flops' set and
+clear inputs.
 
 Ports
 -----
@@ -215,6 +217,8 @@ it reads.
 Beat handling
 ~~~~~~~~~~~~~
 
+* Beats for a free buffer whose set is armed are taken one a cycle, with
+  ``dm_ready`` high.
 * A beat leaves the two-entry input buffer only when its buffer is free
   (its last REG has not arrived and its occasion is not active) and the
   buffer's set is armed. Until then it waits, and ``dm_ready`` is low while
@@ -241,11 +245,16 @@ The port is a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held, the block
 raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and
 the block drops ``reg_ack``. The host must not raise ``reg_req`` again before
-``reg_ack`` has fallen. An access takes about 6 ``reg_clk`` cycles from
-``reg_req`` to ``reg_ack``. It is performed once however long the host holds
-``reg_req`` after ``reg_ack`` has risen, and ``reg_ack`` and ``reg_rdata``
-hold until ``reg_req`` falls. Every address holds one 32-bit word; bits not
-listed read as 0 and ignore writes. A read of an unlisted address returns 0.
+``reg_ack`` has fallen. Outside the withdrawal after a ``clk`` reset (see
+`Reset of one domain`_), ``reg_ack`` rises at the fourth rising ``reg_clk``
+edge after ``reg_req`` rises, or at the fifth when ``reg_req`` rises before
+the first rising edge after ``reg_ack`` has fallen. ``reg_ack`` falls at the
+first rising edge after ``reg_req`` falls. A read samples its register once,
+between the rise of ``reg_req`` and that of ``reg_ack``. An access is
+performed once however long the host holds ``reg_req`` after ``reg_ack`` has
+risen, and ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls.
+Every address holds one 32-bit word; bits not listed read as 0 and ignore
+writes. A read of an unlisted address returns 0.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -264,13 +273,16 @@ Global registers
    * - 0x001
      - ``DRAIN``
      - RW
-     - 15:0 cycles that dispatch waits after a ``clk`` reset (reset value 2048)
+     - 15:0 cycles that dispatch spends draining after a ``clk`` reset (reset
+       value 2048), see `Reset of one domain`_
    * - 0x002
      - ``STATUS``
      - R
      - 0 set 0 armed, 1 set 1 armed, 2 buffer 0 filled, 3 buffer 1 filled,
        4 buffer 0 active, 5 buffer 1 active, 6 draining, 7 limit tripped in
-       the active occasion
+       the active occasion. Bits 2 to 5 show the buffer states of
+       `Occasion flow`_, so filled clears when the buffer becomes active and
+       the two are never set together.
    * - 0x004
      - ``CNT_DROPPED_BEATS``
      - R, write clears
@@ -312,7 +324,8 @@ Global registers
      - R, write clears
      - 7:0 largest read-cycle count of an undisturbed level-16 candidate,
        15:8 largest read-cycle count of any level-16 candidate; each count
-       saturates at 255
+       saturates at 255. A candidate is counted when its last window leaves,
+       and one cut by an abort before or in that cycle is not counted.
 
 Counters saturate at 0xFFFF. A write of any value to a counter clears it.
 
@@ -369,7 +382,8 @@ ignored and counted in ``CNT_IGNORED_WRITES``. Reads always return the stored va
        (0 to 8); a value below the level's M, 0 included, stands for M, and
        a common search space ignores the register
 
-A non-interleaved CORESET uses bundles of 6 whatever ``MAPPING`` holds. An
+A non-interleaved CORESET uses bundles of 6 whatever ``MAPPING`` holds, and
+takes any N_CCE from 1 to 128, whether or not it is a multiple of D. An
 interleaved one needs L_B of 2 or 6 for D = 1 and of D or 6 otherwise, and
 N_CCE * 6 / (L_B * R) must be whole. Other settings give undefined candidate
 orders but never stall the block.
@@ -389,7 +403,7 @@ is armed.
    first. If the buffer did not receive exactly 6 N_CCE beats that were not
    dropped, the
    occasion is dropped, counted in ``CNT_DROPPED_OCCASIONS``, and released at
-   once.
+   once without counting ``CNT_OCCASIONS``.
 4. The enumerator computes the candidates of every enabled search space, in
    the order search space 0 to 7, level 1 to 16, candidate m = 0 to M-1:
 
@@ -421,7 +435,9 @@ is armed.
    each of its CCEs not charged before in this occasion. If either count
    would then exceed its limit, that limit trips. Each CRC pass charges one
    found DCI, and the found count trips its limit when it reaches it. A
-   limit of 0 trips when the occasion becomes active.
+   limit of 0 trips when the occasion becomes active. Such an occasion is
+   still enumerated, so ``CNT_TABLE_OVERFLOW`` counts, and its release
+   counts ``CNT_OCCASIONS`` and ``CNT_ABORTS``.
 8. A blind-decode or CCE trip closes the candidate that tripped it and every
    candidate after it. Every candidate charged before it is sent in full and
    awaits its result, whatever the row bus's back-pressure. A found-DCI trip
@@ -447,9 +463,11 @@ Decoder choice
 A decoder is free when no candidate is being sent to it and no candidate that
 it received awaits its result. A candidate goes to decoder 0 if it is free,
 else to decoder 1 if it is free, else it waits. It is charged against the
-limits when it is handed to a free decoder. A candidate that trips the
-blind-decode or CCE limit then is closed, and the candidate still on its way
-to the other decoder is sent to the end.
+limits when it is handed to a free decoder. The decoder is chosen then,
+which can be many cycles before the candidate's header appears, and a
+decoder that becomes free after that is not considered for it. A candidate
+that trips the blind-decode or CCE limit then is closed, and the candidate
+still on its way to the other decoder is sent to the end.
 
 Row bus
 -------
@@ -577,19 +595,24 @@ Reset of one domain
   bits and the row bus are cleared, and both occasion buffers are free. The
   configuration registers other than the arm bits return to 0, and
   ``DRAIN`` to 2048.
-* After the release, dispatch waits ``DRAIN`` cycles, so that results of
-  candidates sent before the reset arrive while nothing awaits them and are
-  counted as stale. A demapper beat is taken in the first cycle after the
-  release, and it waits in the input buffer until its set is armed again. A
-  register access requested in the first cycle after the release is served.
+* After the release, dispatch waits until ``DRAIN`` cycles have been spent
+  draining since the release, so that results of candidates sent before the
+  reset arrive while nothing awaits them and are counted as stale. A write
+  to ``DRAIN`` takes effect at once, and a larger value written after the
+  drain has ended holds dispatch again for the difference (4522 written
+  after the 2048 cycles of the reset value holds it for another 2474
+  cycles). A demapper beat is taken in the first cycle after the release,
+  and it waits in the input buffer until its set is armed again. A register
+  access requested in the first cycle after the release is served.
 * The port side learns of the reset through a synchronizer, at the second
   rising ``reg_clk`` edge after the core entered reset. It then withdraws its
   request, and the core takes no access until the port side has answered.
-  An access whose acknowledge the port side had taken before that is
-  answered by ``reg_ack`` as usual and is never performed again. If the core
-  performed it before the reset, the reset has cleared its effect. Every
-  other access that is pending when ``rst_n`` falls, or requested during the
-  reset, is performed exactly once after the release and answered then.
+  An access whose ``reg_ack`` rises by the third rising ``reg_clk`` edge
+  after ``rst_n`` falls is answered as usual and is never performed again.
+  If the core performed it before the reset, the reset has cleared its
+  effect. Every other access that is pending when ``rst_n`` falls, or
+  requested during the reset, is performed exactly once after the release
+  and answered then.
   Because the reset clears the configuration and the arm bits, the host
   rewrites both configuration sets after a ``clk`` reset and arms them last.
 
@@ -598,11 +621,19 @@ Reset of one domain
 * ``reg_ack`` falls in the same cycle as ``reg_rst_n``, and ``reg_rdata``
   is cleared at the next edge.
 * Only the port side of the handshake is cleared. A write that the core had
-  already performed stays done. An access whose request the port side had
-  already raised to the core is performed once, because the core's
-  synchronizer sees the request for at least one ``reg_clk`` period. One
-  that had not reached that point is not performed. A request raised in the first cycle after the release is
-  served.
+  already performed stays done. An access whose ``reg_req`` falls during the
+  reset is performed once if ``reg_rst_n`` falls after the second rising
+  ``reg_clk`` edge at which ``reg_req`` is high, because the port side has
+  then raised it to the core and the core's synchronizer sees the request
+  for at least one ``reg_clk`` period. It is not performed if ``reg_rst_n``
+  falls before the first such edge, and between the two edges it is
+  performed once or not at all. A ``reg_req`` still high after the release
+  is a new access, and a request raised in the first cycle after the release
+  is served.
+* An access that a ``clk`` reset has left pending, and that ``reg_ack`` has
+  not answered when a ``reg_clk`` reset follows, is performed at most once.
+  It is lost if the ``reg_clk`` reset comes before the port side has raised
+  it to the core again.
 
 Ordering and collisions
 -----------------------

@@ -151,8 +151,12 @@ of ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on the test enable, so every gate is
 open while ``scan_en`` is 1. A gate's enable is the condition under which the
 registers behind it load. Where one gate serves registers with different load
 conditions, its enable is their union, and a register whose own condition is
-false in a cycle that opens the gate takes its own value back. Every register
-therefore holds the same value in every cycle as it would on an ungated clock.
+false in a cycle in which the gate's enable is true takes its own value back.
+With ``scan_en`` at 0 every register therefore holds the same value in every
+cycle as it would on an ungated clock. With ``scan_en`` at 1 every gate is
+open, and a register without a hold term of its own (a configuration word of
+``bds_regs`` or the drain count of ``bds_dispatch``, for example) loads on
+every edge, so the function is defined only with ``scan_en`` at 0.
 
 .. list-table:: Clock gates of ``clk``
    :header-rows: 1
@@ -413,9 +417,20 @@ is 1728 / 64 = 27 windows, so 27 read cycles are the fewest possible. The
 count leaves out the gap between candidates. The first pass of a candidate into
 a row waits until the previous candidate's row has been accumulated and pushed
 out, and its first REGs wait for its list, so back-to-back level-16 candidates
-leave their first windows at least 7 cycles after the previous last window,
-about 34 cycles apart, with the decoders always ready. A count is disturbed when a
-demapper write refuses a ring read between the end of the previous count and
+leave their first windows at least 7 cycles after the previous last window.
+The list builder takes a candidate at the earliest 16 + g + h cycles after
+the one before, where g is the candidate's count of list-builder cycles (16,
+or 18 with three symbols) and h the interleaver rows that its search for the
+shift index steps over (R at shift index 0). With the decoders always ready,
+results at once and no demapper write, each header from the second of an
+occasion on follows the one before by at most 40 ``clk`` cycles in the 21
+CORESET types, counted from the cycle in which one header beat is valid on the
+row bus to the cycle in which the next one is. The bound is reached with three
+symbols, R = 6 and shift index 0, and one symbol without interleaving gives
+33. The second header of an occasion follows the first by up to 63 cycles,
+because the first is sent before its rows are read. The reference model gives
+these spacings in the section Header spacing below. A count is disturbed when
+a demapper write refuses a ring read between the end of the previous count and
 the end of this one, or when a first pass of the candidate waits for a row of
 the previous candidate that is still on the row bus. ``L16_READS`` keeps the
 largest undisturbed and the largest of all counts.
@@ -467,7 +482,8 @@ candidate being charged and the rest of the table, and the candidate on the
 bus runs to its last row, so its outcome never depends on back-pressure. Each table entry has an
 awaiting bit, set when the candidate's last row is accepted and cleared by its
 result, which separates a live result from a stale one. After a ``clk`` reset
-a counter loaded from ``DRAIN`` holds dispatch back.
+a counter counts the cycles spent draining, and dispatch is held while the
+count is below the current value of ``DRAIN``.
 
 The abort path from a result pin to a found-DCI trip takes four register
 stages:

@@ -70,7 +70,7 @@ def cycling_writes(phase):
 WAITING, FLIGHT, READ = 1, 2, 3
 
 
-def ring_reader(banks, windows, entries=16, fill_width=8, write_bank=None, built=None, limit=10000):
+def ring_reader(banks, windows, entries=16, fill_width=8, write_bank=None, built=None, limit=10000, leaves=None):
     """The RTL's read-ahead ring. List positions enter the ring, up to fill_width a cycle, while
     they lie within entries of the base, the first REG that the waiting window needs. Each cycle
     each bank picks its lowest waiting position for an access in the next cycle; a demapper write
@@ -78,13 +78,14 @@ def ring_reader(banks, windows, entries=16, fill_width=8, write_bank=None, built
     cycle in which its last REG is read, and the next window waits from the following cycle. The
     base and the fill follow a cycle late. built gives the cycle in which each list entry is
     written, and an entry can enter the ring in the next cycle; without it the list is taken as
-    built before the first cycle."""
+    built before the first cycle. A list given as leaves receives the cycle in which each window
+    leaves."""
     ranges = window_ranges(windows)
     state = [0] * len(banks)
     flight = {}
     fill = 0
     base = ranges[0][0] if ranges else 0
-    leaves = []
+    leaves = [] if leaves is None else leaves
     cycle = 0
     while len(leaves) < len(ranges):
         if cycle > limit:

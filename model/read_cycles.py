@@ -11,6 +11,12 @@ PAYLOAD_RANGE = (36, 164)
 LOADED_SHIFT_STEP = 7
 RING_SIZES = (10, 12, 14, 16)
 
+# hand-over between back-to-back candidates in the RTL, in clk cycles
+BUILD_START = 16
+ROW_GAP = 7
+HEADER_AFTER_LAST = 14
+FIRST_HEADER = 2
+
 
 def mappings(duration):
     yield False, 6, 2
@@ -73,6 +79,44 @@ def worst_level16(coreset):
         if key > best[:2]:
             best = key + (first, shift)
     return best[0], best[2], best[3]
+
+
+def shift_steps(coreset):
+    """Interleaver rows that the list builder's search for the shift index steps over, a cycle each."""
+    per_cce = 6 // (coreset.bundle if coreset.interleaved else 6)
+    total = coreset.n_cce * per_cce
+    rows = coreset.ilv_size if coreset.interleaved else 1
+    remainder = total - (coreset.shift % total if coreset.interleaved else 0)
+    return min(rows, remainder // (total // rows))
+
+
+def header_spacing(coreset):
+    """Largest spacing of consecutive headers of back-to-back level-16 candidates, from the second
+    header of an occasion on and from the first to the second, over every shift index and pair of
+    first CCEs. The list builder takes a candidate BUILD_START + h + g cycles after the one before,
+    h being the shift steps and g its own count of builder cycles. Its first window leaves
+    BUILD_START + h cycles after it is taken plus the model's first leave, but not before ROW_GAP
+    cycles after the previous candidate's last window. A header is sent HEADER_AFTER_LAST cycles
+    after the previous candidate's last window, and the first of an occasion FIRST_HEADER cycles
+    after its candidate is taken."""
+    windows = read_windows(1728, 512, 0)
+    steady = first_pair = 0
+    for shift in shifts(coreset):
+        shifted = replace(coreset, shift=shift)
+        steps = shift_steps(shifted)
+        candidates = []
+        for first in range(0, N_CCE - 15, 16):
+            banks = [bank for _, bank, _, _ in reg_list(shifted, 16, first)]
+            built = build_cycles(shifted, 16, first)
+            leaves = []
+            ring_reader(banks, windows, built=built, leaves=leaves)
+            candidates.append((BUILD_START + steps + max(built) + 1, leaves[0], leaves[-1]))
+        for period, _, last in candidates:
+            first_pair = max(first_pair, BUILD_START + steps + last + HEADER_AFTER_LAST - FIRST_HEADER)
+            for _, next_first, next_last in candidates:
+                leave = max(period + next_first, last + ROW_GAP)
+                steady = max(steady, leave + next_last - next_first - last)
+    return steady, first_pair
 
 
 def window_reader_worst(coreset):
@@ -190,6 +234,32 @@ several ring sizes, idle and loaded as above. The RTL has 16.""")
     for entries in RING_SIZES:
         results = [ring_worst(coreset, entries) for coreset in all_mappings()]
         print(table_row([entries, max(r[0] for r in results), max(r[1] for r in results)]))
+    print()
+    print(f"""Header spacing
+--------------
+
+With the decoders always ready, results returned at once and no demapper
+write, the header of a level-16 candidate is sent {HEADER_AFTER_LAST} cycles after the last
+window of the candidate before it leaves, so consecutive headers stand as far
+apart as consecutive last windows. The list builder takes a candidate
+{BUILD_START} + g + h cycles after the one before, where g is the candidate's count of
+list-builder cycles and h the interleaver rows that its search for the shift
+index steps over. The candidate's first window leaves when the ring has read
+it, but not before {ROW_GAP} cycles after the previous candidate's last window, so
+that the rows of that candidate have left. The table gives the largest
+spacing in ``clk`` cycles, from the cycle in which one header beat is valid on
+the row bus to the cycle in which the next one is, over every shift index and
+pair of first CCEs, for the headers from the second of an occasion on, and
+from the first header to the second, which follows the first candidate's
+reads.""")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print(table_row(["D", "Mapping", "Header to header", "First to second header"]))
+    for coreset in all_mappings():
+        steady, first_pair = header_spacing(coreset)
+        print(table_row([coreset.duration, mapping_name(coreset), steady, first_pair]))
 
 
 if __name__ == "__main__":
