@@ -454,8 +454,12 @@ leaves in the cycle in which the last of its REGs is read. A count is
 disturbed when a demapper write refuses any ring read between the end of the
 previous count and the end of this one, whatever candidate the read was for,
 or when a first pass of the counted candidate into a row waits for that row of
-the previous candidate to leave the row bus. ``L16_READS`` keeps the
-undisturbed and all counts apart.
+the previous candidate to leave the row bus, either from the cycle in which
+the candidate's first window leaves or, before that, while ``rb_ready`` holds
+back a row or header of the previous candidate. Before the first window
+leaves, a first pass that waits while the previous candidate's rows are
+accumulated and sent is the normal gap between candidates and leaves the count
+undisturbed. ``L16_READS`` keeps the undisturbed and all counts apart.
 
 Decoder choice
 ~~~~~~~~~~~~~~

@@ -410,20 +410,20 @@ saturation close in one cycle, and the first pass into a row loads instead of
 adding. Rows leave in order once their last pass is done.
 
 The read cycles of a candidate run from the cycle in which its first window
-leaves the read stage to the cycle in which its last one does, both counted.
-A level-16 candidate has E = 108 x 16 = 1728 and N = 512 (n_max 9), so it is
+leaves the read stage to the cycle in which its last one does, both counted. A
+level-16 candidate has E = 108 x 16 = 1728 and N = 512 (n_max 9), so it is
 repeated, and its windows start at s = 0, 64, 128 and so on up to 1664. That
 is 1728 / 64 = 27 windows, so 27 read cycles are the fewest possible. The
-count leaves out the gap between candidates. The first pass of a candidate into
-a row waits until the previous candidate's row has been accumulated and pushed
-out, and its first REGs wait for its list, so back-to-back level-16 candidates
-leave their first windows at least 7 cycles after the previous last window.
-The list builder takes a candidate at the earliest 16 + g + h cycles after
-the one before, where g is the candidate's count of list-builder cycles (16,
-or 18 with three symbols) and h the interleaver rows that its search for the
-shift index steps over (R at shift index 0). With the decoders always ready,
-results at once and no demapper write, each header from the second of an
-occasion on follows the one before by at most 40 ``clk`` cycles in the 21
+count leaves out the gap between candidates. The first pass of a candidate
+into a row waits until the previous candidate's row has been accumulated and
+pushed out, and its first REGs wait for its list, so back-to-back level-16
+candidates leave their first windows at least 7 cycles after the previous last
+window. The list builder takes a candidate at the earliest 16 + g + h cycles
+after the one before, where g is the candidate's count of list-builder cycles
+(16, or 18 with three symbols) and h the interleaver rows that its search for
+the shift index steps over (R at shift index 0). With the decoders always
+ready, results at once and no demapper write, each header from the second of
+an occasion on follows the one before by at most 40 ``clk`` cycles in the 21
 CORESET types, counted from the cycle in which one header beat is valid on the
 row bus to the cycle in which the next one is. The bound is reached with three
 symbols, R = 6 and shift index 0, and one symbol without interleaving gives
@@ -432,8 +432,13 @@ because the first is sent before its rows are read. The reference model gives
 these spacings in the section Header spacing below. A count is disturbed when
 a demapper write refuses a ring read between the end of the previous count and
 the end of this one, or when a first pass of the candidate waits for a row of
-the previous candidate that is still on the row bus. ``L16_READS`` keeps the
-largest undisturbed and the largest of all counts.
+the previous candidate that is still on the row bus, from the cycle in which
+the candidate's first window leaves or, before that, while the skid row is
+full. A wait before the first window leaves is kept by candidate parity until
+that candidate's count starts. Waiting for the previous candidate's rows to be
+accumulated and pushed out is the normal gap, and with the decoders always
+ready the skid row never fills. ``L16_READS`` keeps the largest undisturbed
+and the largest of all counts.
 
 The reference model counts the ring cycle by cycle, with the list builder's
 write cycles, and gives the RTL's count exactly in every bench occasion that

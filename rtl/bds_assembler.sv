@@ -574,13 +574,18 @@ module bds_assembler (
   logic       loaded_q;
   logic       window_leave;
   logic       final_leave;
+  logic       count_start;
+  logic       row_held;
+  logic       counted;
   logic       row_wait;
+  logic [1:0] held_q;
   logic [7:0] count_next;
   logic       loaded_next;
 
   always_comb begin
     window_leave = leave && next_read_q;
     final_leave = window_leave && next_last_read_q;
+    count_start = window_leave && !counting_q;
     if (!counting_q) begin
       count_next = 8'd1;
     end else if (count_q != 8'd255) begin
@@ -588,9 +593,15 @@ module bds_assembler (
     end else begin
       count_next = count_q;
     end
-    // a denied read, or a first pass of the same candidate held by a row still on the bus, marks the count as disturbed
-    row_wait = counting_q && sequence_active_q && sequence_first_pass_q && busy_q[sequence_row_q] && (sequence_candidate_q == count_candidate_q);
-    loaded_next = loaded_q || ((rd_en & ~rd_grant) != 6'd0) || row_wait;
+    // a denied read, or a first pass held by a row still on the bus, marks the count as disturbed
+    row_held = sequence_active_q && sequence_first_pass_q && busy_q[sequence_row_q];
+    if (counting_q) begin
+      counted = (sequence_candidate_q == count_candidate_q);
+    end else begin
+      counted = count_start && (sequence_candidate_q == next_candidate_q);
+    end
+    row_wait = row_held && counted;
+    loaded_next = loaded_q || ((rd_en & ~rd_grant) != 6'd0) || row_wait || (count_start && held_q[next_candidate_q]);
   end
 
   always_ff @(posedge clk) begin
@@ -922,6 +933,22 @@ module bds_assembler (
         skid_valid_q <= 1'b0;
       end else if (push) begin
         skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  // a first pass that waits before its own count starts is kept by candidate parity, and only
+  // while the skid row is full, since waiting for rows to be accumulated and pushed is the normal
+  // gap between candidates
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      held_q <= 2'b00;
+    end else begin
+      if (sequence_load) begin
+        held_q[!sequence_candidate_q] <= 1'b0;
+      end
+      if (row_held && !counted && skid_valid_q) begin
+        held_q[sequence_candidate_q] <= 1'b1;
       end
     end
   end

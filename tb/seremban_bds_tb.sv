@@ -30,6 +30,7 @@ module seremban_bds_tb #(
   localparam int MODE_TRIP_STALL_PAIR = 2;
   localparam int MODE_PAIR = 3;
   localparam int MODE_LIMIT_STALL = 4;
+  localparam int MODE_TIMED = 5;
 
   // script operations
   localparam int H_WRITE = 0;
@@ -58,6 +59,7 @@ module seremban_bds_tb #(
   localparam int D_IDLE = 3;
   localparam int D_FIRST = 4;
   localparam int D_EPOCH = 5;
+  localparam int D_ORIGIN = 6;
   localparam int R_CLK = 0;
   localparam int R_REG = 1;
   localparam int R_WAIT = 2;
@@ -66,6 +68,7 @@ module seremban_bds_tb #(
   localparam int L16_EXACT = 0;
   localparam int L16_LOADED = 1;
   localparam int L16_BOUNDS = 2;
+  localparam int L16_STALLED = 3;
   localparam int L16_WINDOWS = 27;
 
   // register map
@@ -153,6 +156,17 @@ module seremban_bds_tb #(
   int          r_cond [$];
   int          r_phase [$];
   int          r_width [$];
+
+  // rb_ready and results at fixed cycles from the demapper's origin mark
+  int          t_ready_cycle [$];
+  int          t_ready_mask [$];
+  int          t_result_cycle [$];
+  int          t_result_port [$];
+  int          t_result_occ [$];
+  int          t_result_index [$];
+  bit          t_result_sent [$];
+  bit          origin_set = 1'b0;
+  longint      origin_cycle = 0;
 
   // expected occasions, candidates and rows
   int           occ_buffer [$];
@@ -370,6 +384,19 @@ module seremban_bds_tb #(
       end else if (keyword == "depoch") begin
         expect_fields(1, $fscanf(fd, "%d", value[0]));
         add_dm(D_EPOCH, '0, value[0]);
+      end else if (keyword == "dorigin") begin
+        add_dm(D_ORIGIN, '0, 0);
+      end else if (keyword == "ready") begin
+        expect_fields(2, $fscanf(fd, "%d %d", value[0], value[1]));
+        t_ready_cycle.push_back(value[0]);
+        t_ready_mask.push_back(value[1]);
+      end else if (keyword == "result") begin
+        expect_fields(4, $fscanf(fd, "%d %d %d %d", value[0], value[1], value[2], value[3]));
+        t_result_cycle.push_back(value[0]);
+        t_result_port.push_back(value[1]);
+        t_result_occ.push_back(value[2]);
+        t_result_index.push_back(value[3]);
+        t_result_sent.push_back(1'b0);
       end else if (keyword == "rclk" || keyword == "rreg") begin
         expect_fields(3, $fscanf(fd, "%d %d %d", value[0], value[1], value[2]));
         r_op.push_back(keyword == "rclk" ? R_CLK : R_REG);
@@ -732,6 +759,8 @@ module seremban_bds_tb #(
       dec_open[d] = 1'b0;
       cand_state[ci] = CAND_AWAITING;
       dec_await[d]++;
+      if (occ_mode[o] == MODE_TIMED)
+        return;
       schedule_result(d, cycle + latency[d], {cand_flags[ci][0], occ_buffer[o][0], index[5:0]}, ci);
       if (cand_flags[ci][1])
         schedule_result(d, cycle + latency[d] + 1, {cand_flags[ci][0], occ_buffer[o][0], index[5:0]},
@@ -931,6 +960,39 @@ module seremban_bds_tb #(
         next_ready[d] = 1'b1;
       else
         next_ready[d] = (xorshift(rng_ready) % 100) < ready_pct[d];
+    end
+
+    if (origin_set)
+      plan_timed(target);
+  endfunction
+
+  // the timed rb_ready schedule overrides the decoders' own, and a timed result is sent from its
+  // cycle on, as soon as its candidate awaits it
+  function automatic void plan_timed(longint target);
+    longint offset = target - origin_cycle;
+    int mask = -1;
+    int ci;
+    int p;
+    for (int i = 0; i < t_ready_cycle.size(); i++)
+      if (offset >= t_ready_cycle[i])
+        mask = t_ready_mask[i];
+    if (mask >= 0) begin
+      next_ready[0] = mask[0];
+      next_ready[1] = mask[1];
+    end
+    for (int i = 0; i < t_result_cycle.size(); i++) begin
+      ci = occ_first[t_result_occ[i]] + t_result_index[i];
+      p = t_result_port[i];
+      if (t_result_sent[i] || offset < t_result_cycle[i] || cand_state[ci] != CAND_AWAITING ||
+          next_res_valid[p])
+        continue;
+      next_res_valid[p] = 1'b1;
+      next_res_data[p] = {cand_flags[ci][0], occ_buffer[t_result_occ[i]][0], 6'(t_result_index[i])};
+      if (dec_await[p] > 0)
+        dec_await[p]--;
+      t_result_sent[i] = 1'b1;
+      $display("cycle %0d: result of candidate %0d on port %0d at origin + %0d", target,
+               t_result_index[i], p, offset);
     end
   endfunction
 
@@ -1257,6 +1319,13 @@ module seremban_bds_tb #(
         fail($sformatf("L16_READS %h, expected %0d in both fields (%s)", rdata, most, label));
       return;
     end
+    if (mode == L16_STALLED) begin
+      $display("level-16 read cycles %0d undisturbed, %0d any, model %0d: %s", clean, any, most, label);
+      if (clean != most || any < clean || rdata[31:16] !== 16'h0)
+        fail($sformatf("L16_READS %h, expected %0d undisturbed and at least that for any (%s)", rdata,
+                       most, label));
+      return;
+    end
     if (mode == L16_LOADED)
       $display("FIGURE al16_read_cycles_loaded %0d", any);
     if (most == 0) begin
@@ -1461,6 +1530,10 @@ module seremban_bds_tb #(
           #(clk_drive);
         end
         D_FIRST: dm_first(d_n[pc], d_beat[pc]);
+        D_ORIGIN: begin
+          origin_cycle = cycle;
+          origin_set = 1'b1;
+        end
         D_EPOCH: begin
           while (clk_resets < d_n[pc])
             @(posedge clk);

@@ -34,9 +34,11 @@ L16_READS = 0x00E
 
 # occasion result modes of the bench's decoders
 MODE_NORMAL, MODE_TRIP_STALL, MODE_TRIP_STALL_PAIR, MODE_PAIR, MODE_LIMIT_STALL = range(5)
+MODE_TIMED = 5
 
 # L16_READS checks of the bench
 L16_EXACT, L16_LOADED, L16_BOUNDS = range(3)
+L16_STALLED = 3
 
 # reset conditions of the bench
 COND_NONE, COND_RB_VALID, COND_DM_STREAM, COND_REQ_WAIT, COND_REQ_ACK, COND_ACK_ONLY = range(6)
@@ -867,7 +869,66 @@ def stalls():
         occ = case.occasion(i % 2, shape, mixed_spaces(rng), order="shuffle",
                             passes=lambda k: k % 4 == 3)
         case.standard(occ)
+    held_rows(case, 0)
     return case
+
+
+def set_qualities(occ, quality):
+    """Give every REG of the occasion the quality quality(cce, bank), keeping its LLRs, and rank
+    the table again."""
+    store = {}
+    beats = []
+    for beat in occ.beats:
+        fields = model.unpack_beat(beat)
+        value = quality(fields["cce"], fields["bank"])
+        store[(fields["cce"], fields["bank"])] = (value, fields["llrs"])
+        beats.append(model.pack_beat(fields["llrs"], value, fields["bank"], fields["cce"], fields["buffer"],
+                                     fields["last"]))
+    occ.beats = beats
+    qualities = model.quality_sums(beats, occ.coreset.n_cce)
+    entries, occ.overflow = model.build_table(occ.coreset, occ.spaces, qualities)
+    occ.candidates = [model.candidate(occ.coreset, occ.spaces, entry, i, occ.buffer, store)
+                      for i, entry in enumerate(entries)]
+    occ.passes = [False] * len(occ.candidates)
+    occ.set_limits(occ.limits)
+
+
+# rb_ready from the given cycle on, bit d for decoder d, and each result's candidate, port and
+# cycle, all counted from the cycle in which the occasion's last beat is taken
+HELD_READY = ((1, 2), (98, 0), (220, 1), (225, 3), (321, 2), (373, 0), (432, 2), (504, 0), (507, 1),
+              (527, 0), (780, 1), (853, 3), (933, 2))
+HELD_RESULTS = ((1, 1, 376), (0, 0, 411), (2, 1, 524), (3, 0, 665), (4, 1, 953))
+
+
+def held_rows(case, buffer):
+    """A level-2 candidate and four level-16 ones, with rb_ready and the results at fixed cycles.
+    Candidate 3's first pass into row 1 waits for candidate 2's row 1, which back-pressure holds,
+    so its count is disturbed and bits 7:0 of L16_READS keep the count of the other three."""
+    shape = coreset(77, 3, True, 3, 2, shift=96)
+    spaces = [css(0xFFFF, 3, 40, (0, 0, 0, 0, 4), cell_id=5), css(0xFFFF, 6, 40, (0, 1, 0, 0, 0), cell_id=9)]
+    occ = case.occasion(buffer, shape, spaces, mode=MODE_TIMED)
+    set_qualities(occ, lambda cce, bank: (37 * cce + 11 * bank) % 256)
+    assert [c["level"] for c in occ.candidates] == [2, 16, 16, 16, 16]
+    counts = occ.read_counts()
+    if len(set(counts)) != 1:
+        raise ValueError(f"{case.name}: level-16 counts {counts} differ")
+
+    case.release_all()
+    case.host.append("waitdrain")
+    case.write(L16_READS, 0)
+    for addr, value in case.config_writes(occ):
+        case.write(addr, value)
+    case.arm(occ)
+    go = case.signal()
+    case.host.append(f"signal {go}")
+    case.dm.append(f"dwait {go}")
+    case.beats(occ.beats)
+    case.dm.append("dorigin")
+    case.dm += [f"ready {cycle} {mask}" for cycle, mask in HELD_READY]
+    case.dm += [f"result {cycle} {port} {occ.index} {index}" for index, port, cycle in HELD_RESULTS]
+    case.pending[buffer] = occ
+    case.release(occ)
+    case.check_l16(L16_STALLED, "first passes held by rows on the bus")
 
 
 def level16_space(shape, first_cce, payload, cell_id):
