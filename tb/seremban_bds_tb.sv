@@ -69,6 +69,7 @@ module seremban_bds_tb #(
   localparam int L16_LOADED = 1;
   localparam int L16_BOUNDS = 2;
   localparam int L16_STALLED = 3;
+  localparam int L16_DISTURBED = 4;
   localparam int L16_WINDOWS = 27;
 
   // register map
@@ -157,15 +158,19 @@ module seremban_bds_tb #(
   int          r_phase [$];
   int          r_width [$];
 
-  // rb_ready and results at fixed cycles from the demapper's origin mark
+  // rb_ready and results at fixed cycles from the demapper's origin mark, each entry under the
+  // mark that precedes it in the case file
   int          t_ready_cycle [$];
   int          t_ready_mask [$];
+  int          t_ready_origin [$];
   int          t_result_cycle [$];
   int          t_result_port [$];
   int          t_result_occ [$];
   int          t_result_index [$];
+  int          t_result_origin [$];
   bit          t_result_sent [$];
-  bit          origin_set = 1'b0;
+  int          origins_read = 0;
+  int          origin_mark = 0;
   longint      origin_cycle = 0;
 
   // expected occasions, candidates and rows
@@ -386,16 +391,19 @@ module seremban_bds_tb #(
         add_dm(D_EPOCH, '0, value[0]);
       end else if (keyword == "dorigin") begin
         add_dm(D_ORIGIN, '0, 0);
+        origins_read++;
       end else if (keyword == "ready") begin
         expect_fields(2, $fscanf(fd, "%d %d", value[0], value[1]));
         t_ready_cycle.push_back(value[0]);
         t_ready_mask.push_back(value[1]);
+        t_ready_origin.push_back(origins_read);
       end else if (keyword == "result") begin
         expect_fields(4, $fscanf(fd, "%d %d %d %d", value[0], value[1], value[2], value[3]));
         t_result_cycle.push_back(value[0]);
         t_result_port.push_back(value[1]);
         t_result_occ.push_back(value[2]);
         t_result_index.push_back(value[3]);
+        t_result_origin.push_back(origins_read);
         t_result_sent.push_back(1'b0);
       end else if (keyword == "rclk" || keyword == "rreg") begin
         expect_fields(3, $fscanf(fd, "%d %d %d", value[0], value[1], value[2]));
@@ -962,7 +970,7 @@ module seremban_bds_tb #(
         next_ready[d] = (xorshift(rng_ready) % 100) < ready_pct[d];
     end
 
-    if (origin_set)
+    if (origin_mark > 0)
       plan_timed(target);
   endfunction
 
@@ -974,7 +982,7 @@ module seremban_bds_tb #(
     int ci;
     int p;
     for (int i = 0; i < t_ready_cycle.size(); i++)
-      if (offset >= t_ready_cycle[i])
+      if (t_ready_origin[i] == origin_mark && offset >= t_ready_cycle[i])
         mask = t_ready_mask[i];
     if (mask >= 0) begin
       next_ready[0] = mask[0];
@@ -983,8 +991,8 @@ module seremban_bds_tb #(
     for (int i = 0; i < t_result_cycle.size(); i++) begin
       ci = occ_first[t_result_occ[i]] + t_result_index[i];
       p = t_result_port[i];
-      if (t_result_sent[i] || offset < t_result_cycle[i] || cand_state[ci] != CAND_AWAITING ||
-          next_res_valid[p])
+      if (t_result_origin[i] != origin_mark || t_result_sent[i] || offset < t_result_cycle[i] ||
+          cand_state[ci] != CAND_AWAITING || next_res_valid[p])
         continue;
       next_res_valid[p] = 1'b1;
       next_res_data[p] = {cand_flags[ci][0], occ_buffer[t_result_occ[i]][0], 6'(t_result_index[i])};
@@ -1326,6 +1334,13 @@ module seremban_bds_tb #(
                        most, label));
       return;
     end
+    if (mode == L16_DISTURBED) begin
+      $display("level-16 read cycles %0d undisturbed, %0d any, model %0d: %s", clean, any, most, label);
+      if (clean != 0 || any < most || rdata[31:16] !== 16'h0)
+        fail($sformatf("L16_READS %h, expected none undisturbed and at least %0d for any (%s)", rdata,
+                       most, label));
+      return;
+    end
     if (mode == L16_LOADED)
       $display("FIGURE al16_read_cycles_loaded %0d", any);
     if (most == 0) begin
@@ -1532,7 +1547,7 @@ module seremban_bds_tb #(
         D_FIRST: dm_first(d_n[pc], d_beat[pc]);
         D_ORIGIN: begin
           origin_cycle = cycle;
-          origin_set = 1'b1;
+          origin_mark++;
         end
         D_EPOCH: begin
           while (clk_resets < d_n[pc])

@@ -39,6 +39,7 @@ MODE_TIMED = 5
 # L16_READS checks of the bench
 L16_EXACT, L16_LOADED, L16_BOUNDS = range(3)
 L16_STALLED = 3
+L16_DISTURBED = 4
 
 # reset conditions of the bench
 COND_NONE, COND_RB_VALID, COND_DM_STREAM, COND_REQ_WAIT, COND_REQ_ACK, COND_ACK_ONLY = range(6)
@@ -870,6 +871,9 @@ def stalls():
                             passes=lambda k: k % 4 == 3)
         case.standard(occ)
     held_rows(case, 0)
+    held_early(case, 0)
+    held_late(case, 0)
+    held_gap(case, 0)
     return case
 
 
@@ -904,7 +908,55 @@ def held_rows(case, buffer):
     """A level-2 candidate and four level-16 ones, with rb_ready and the results at fixed cycles.
     Candidate 3's first pass into row 1 waits for candidate 2's row 1, which back-pressure holds,
     so its count is disturbed and bits 7:0 of L16_READS keep the count of the other three."""
-    shape = coreset(77, 3, True, 3, 2, shift=96)
+    timed_occasion(case, buffer, coreset(77, 3, True, 3, 2, shift=96), HELD_READY, HELD_RESULTS)
+    case.check_l16(L16_STALLED, "first passes held by rows on the bus")
+
+
+# candidates 1 and 2 wait for rows held behind a full skid row only before their first windows
+# leave, and candidates 3 and 4 wait after theirs have left
+EARLY_READY = ((23, 2), (216, 3), (233, 2), (319, 1), (379, 3), (414, 2), (503, 3), (523, 1), (527, 0),
+               (591, 2), (772, 1), (842, 3), (918, 2))
+EARLY_RESULTS = ((0, 0, 371), (1, 1, 397), (2, 0, 507), (3, 1, 662), (4, 0, 983))
+
+
+def held_early(case, buffer):
+    """The shape of held_rows with other cycles, in which no level-16 count is undisturbed. Two of
+    them are disturbed only by a wait before their counts start, which does not lengthen them."""
+    timed_occasion(case, buffer, coreset(77, 3, True, 3, 2, shift=96), EARLY_READY, EARLY_RESULTS)
+    case.check_l16(L16_DISTURBED, "first passes held before their counts start")
+
+
+# candidate 2's first pass into row 1 waits for one cycle, the one in which its first window leaves,
+# and the skid row is empty then
+LATE_READY = ((1, 2), (121, 0), (205, 1), (245, 3), (307, 2), (387, 1), (420, 2), (502, 0), (515, 1),
+              (522, 0), (610, 3), (793, 1), (859, 3), (912, 2))
+LATE_RESULTS = ((0, 0, 384), (1, 1, 377), (2, 0, 504), (3, 1, 682), (4, 0, 984))
+
+
+def held_late(case, buffer):
+    """One symbol without interleaving. Candidate 2 takes 28 read cycles after a wait in the cycle in
+    which its count starts, and candidate 4 alone is undisturbed."""
+    timed_occasion(case, buffer, coreset(77, 1, False, 6, 2), LATE_READY, LATE_RESULTS)
+    case.check_l16(L16_STALLED, "first pass held as its count starts")
+
+
+# candidate 2's first pass into row 1 waits before its first window leaves with the skid row empty,
+# which is the normal gap, and candidate 3 repeats the wait of held_late
+GAP_READY = ((1, 2), (94, 0), (226, 3), (275, 0), (328, 2), (333, 0), (335, 1), (455, 2), (504, 1),
+             (518, 0), (828, 3), (948, 2))
+GAP_RESULTS = ((0, 0, 449), (1, 1, 372), (2, 0, 559), (3, 1, 636), (4, 0, 920))
+
+
+def held_gap(case, buffer):
+    """The shape of held_late, in which candidate 2 alone is undisturbed although its first pass
+    waits for rows of candidate 1 before its count starts."""
+    timed_occasion(case, buffer, coreset(77, 1, False, 6, 2), GAP_READY, GAP_RESULTS)
+    case.check_l16(L16_STALLED, "first pass in the normal gap")
+
+
+def timed_occasion(case, buffer, shape, ready, results):
+    """Send a level-2 candidate and four level-16 ones of the given shape with rb_ready and the
+    results at fixed cycles."""
     spaces = [css(0xFFFF, 3, 40, (0, 0, 0, 0, 4), cell_id=5), css(0xFFFF, 6, 40, (0, 1, 0, 0, 0), cell_id=9)]
     occ = case.occasion(buffer, shape, spaces, mode=MODE_TIMED)
     set_qualities(occ, lambda cce, bank: (37 * cce + 11 * bank) % 256)
@@ -924,11 +976,10 @@ def held_rows(case, buffer):
     case.dm.append(f"dwait {go}")
     case.beats(occ.beats)
     case.dm.append("dorigin")
-    case.dm += [f"ready {cycle} {mask}" for cycle, mask in HELD_READY]
-    case.dm += [f"result {cycle} {port} {occ.index} {index}" for index, port, cycle in HELD_RESULTS]
+    case.dm += [f"ready {cycle} {mask}" for cycle, mask in ready]
+    case.dm += [f"result {cycle} {port} {occ.index} {index}" for index, port, cycle in results]
     case.pending[buffer] = occ
     case.release(occ)
-    case.check_l16(L16_STALLED, "first passes held by rows on the bus")
 
 
 def level16_space(shape, first_cce, payload, cell_id):
