@@ -503,8 +503,8 @@ was found. Seven findings came back.
        reviewer's random runs had 33 to 53 such aborts a seed, with no
        difference.
      - minor
-     - The bench is locked for release 1.3, so the case stands open in
-       ``tb/pending``: found-DCI limit 1, and a passing result for candidate
+     - The case is not written, and stands open in ``tb/pending``:
+       found-DCI limit 1, and a passing result for candidate
        0 while candidate 1's level-16 reads run, with the demapper streaming
        into the other buffer.
      - none in the bench

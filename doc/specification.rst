@@ -915,6 +915,12 @@ largest ``al16_read_cycles`` and the largest ``abort_cycles`` over all runs.
 The same read counts are visible in the ``L16_READS`` register. The workload
 run also gives the activity for the power run.
 
+The sign-off bench builds the delivered table of 44 entries. The same bench
+also runs on the RTL with ``CANDIDATES`` at 64, the most that is accepted, on
+two cases made for that size (ranks beyond 44, full tables, and limits that
+trip beyond rank 44) and on every other case whose tables hold at 64
+(``make bench-wide``).
+
 Figures from runs
 =================
 
