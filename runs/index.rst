@@ -444,3 +444,24 @@ runs compare their main figures with it.
      - 0
      - 14,859
      - 89,039
+   * - `r38 <r38_rebuild.rst>`_
+     - 81aad87 (layout inputs of 2e503e3), on a replaced machine
+     - sign-off, SIGNOFF PASS, 29 passed, record 20 of 20, r35's figures
+     - +32.5 (+40.5 sign-off)
+     - 0
+     - +10.2 (+9.4 sign-off)
+     - 0 at first, 1 after repair
+     - 0
+     - 14,859
+     - 89,039
+   * - `r39 <r39_release.rst>`_
+     - f96056e, release 1.4
+     - make signoff from an empty build folder, SIGNOFF PASS, 28 passed,
+       own checks 8 of 8; 22.30 mW, logic 8.23 mW
+     - +50.0 (+55.3 sign-off)
+     - 0
+     - +10.2 (+10.7 sign-off)
+     - 3 at first, 0 after repair
+     - 0
+     - 14,880
+     - 89,109
