@@ -102,9 +102,15 @@ buffers above the gates that drive other buffers and gates, against 2.06 mW
 in 198 such buffers in r35. The RTL added two flops and no gate, so the
 smaller tree comes from the new placement.
 
-Not run
--------
+DRC draws, planted view faults and what was not run
+---------------------------------------------------
+
+r39's own DRC draw and nine more draws on its GDS (``signoff run --only drc
+--seed`` 1 to 9, ``-j 4``, 705 to 760 s each, three at a time) passed. They
+cover 288 of the die's 400 windows (``runs/r39_signoff/drc_windows.txt``);
+the other 112 were not checked on release 1.4's layout. ``make
+check-views-faults`` ran on r39's views after the run, and caught both
+planted faults.
 
 The bench of commit 86ca1e5, with three more timed occasions in the stalls
-run, was not part of r39; it changes no input of the layout. The planted
-faults of ``make check-views-faults`` were not run on r39's views.
+run, was not part of r39; it changes no input of the layout.
