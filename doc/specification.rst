@@ -799,10 +799,10 @@ for the clock pin. The drop analysis still takes the specification's 1.8 mW
 for each SRAM.
 
 The power run on the workload's activity replaces the estimate. Release 1.2
-read 41.51 mW (run r31), 15.9 mW of it in the SRAMs' clock pins. Release 1.3
-reads 22.59 mW (run r35): 14.07 mW in the SRAMs (the specification's 10.8 mW
-and 3.27 mW from their view), 3.25 mW in the clock tree, 2.84 mW in the
-registers and 2.42 mW in the combinational cells, with 0.93 mW of leakage
+read 41.51 mW (run r31), 15.9 mW of it in the SRAMs' clock pins. Release 1.4
+reads 22.30 mW (run r39): 14.07 mW in the SRAMs (the specification's 10.8 mW
+and 3.27 mW from their view), 2.96 mW in the clock tree, 2.85 mW in the
+registers and 2.43 mW in the combinational cells, with 0.94 mW of leakage
 within these. ``flow/power_table.py`` splits a run's power by unit and kind,
 and the run records r31 to r35 give the steps.
 
@@ -841,9 +841,9 @@ The stitching reads the flops in a snake over bands of 16 rows, before the
 clock tree exists, so that successive flops of a chain often hang on
 different clock leaves, many of them behind different clock gates. A QN to
 SI link is a short wire, and where the next flop is clocked later than the
-one before it, shift misses hold at FF: in run r35, 7,727 of the block's
-10,316 hold buffers lead to a scan input. They toggle only with the flop
-before them and take 0.06 mW of the workload's power. An order by clock leaf after the tree
+one before it, shift misses hold at FF: in run r39, 7,994 of the block's
+10,528 hold buffers lead to a scan input. They toggle only with the flop
+before them and take 0.07 mW of the workload's power. An order by clock leaf after the tree
 took 60% of the hold buffers away but lowered neither the power nor the
 edges left over after global routing's repair, and was not kept
 (``runs/r18_scan_order.rst``, ``runs/r20_signoff.rst``).
