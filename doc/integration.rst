@@ -19,14 +19,15 @@ routed database and are rewritten by ``make integration-tables``.
 Change against release 1.3
 --------------------------
 
-Release 1.4 mends two RTL faults and is laid out again. With
-``CANDIDATES`` at 64 every rank read entry 0 of the table, which the
-delivered 44 entries never did. A level-16 count whose first pass waited,
-before the count started, for a row that back-pressure held on the row bus
-was kept as undisturbed in ``L16_READS`` bits 7:0 (Seremban-BDS interface,
-section Occasion flow). Ports, pins, outline, supply straps and the register
-map are unchanged, and ``ID`` still reads 0x42445302. The parent sees a new
-netlist, new timing models and new parasitics, and the figures below.
+Release 1.4 mends two RTL faults and is laid out again. With ``CANDIDATES`` at
+64 every rank read entry 0 of the table, which the delivered 44 entries never
+did. A level-16 count whose first pass waited for a row of the previous
+candidate, before the count started, while ``rb_ready`` held back a beat with
+the next beat ready behind it was kept as undisturbed in ``L16_READS`` bits
+7:0 (Seremban-BDS interface, section Occasion flow). Ports, pins, outline,
+supply straps and the register map are unchanged, and ``ID`` still reads
+0x42445302. The parent sees a new netlist, new timing models and new
+parasitics, and the figures below.
 
 Change against release 1.2
 --------------------------

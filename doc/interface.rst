@@ -241,20 +241,22 @@ Beat handling
 Register port
 -------------
 
-The port is a four-phase handshake on ``reg_clk``. The host raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held, the block
-raises ``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and
-the block drops ``reg_ack``. The host must not raise ``reg_req`` again before
+The port is a four-phase handshake on ``reg_clk``. The host raises ``reg_req``
+with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held, the block raises
+``reg_ack`` with ``reg_rdata`` valid, the host drops ``reg_req``, and the
+block drops ``reg_ack``. The host must not raise ``reg_req`` again before
 ``reg_ack`` has fallen. Outside the withdrawal after a ``clk`` reset (see
 `Reset of one domain`_), ``reg_ack`` rises at the fourth rising ``reg_clk``
-edge after ``reg_req`` rises, or at the fifth when ``reg_req`` rises before
-the first rising edge after ``reg_ack`` has fallen. ``reg_ack`` falls at the
-first rising edge after ``reg_req`` falls. A read samples its register once,
-between the rise of ``reg_req`` and that of ``reg_ack``. An access is
+edge after ``reg_req`` rises, or at the fifth when ``reg_req`` fell before the
+first rising edge after ``reg_ack`` rose and rises again before the first
+rising edge after ``reg_ack`` has fallen, since an access starts only once the
+core's acknowledge of the previous one has come back low. ``reg_ack`` falls at
+the first rising edge after ``reg_req`` falls. A read samples its register
+once, between the rise of ``reg_req`` and that of ``reg_ack``. An access is
 performed once however long the host holds ``reg_req`` after ``reg_ack`` has
-risen, and ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls.
-Every address holds one 32-bit word; bits not listed read as 0 and ignore
-writes. A read of an unlisted address returns 0.
+risen, and ``reg_ack`` and ``reg_rdata`` hold until ``reg_req`` falls. Every
+address holds one 32-bit word; bits not listed read as 0 and ignore writes. A
+read of an unlisted address returns 0.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -454,11 +456,12 @@ leaves in the cycle in which the last of its REGs is read. A count is
 disturbed when a demapper write refuses any ring read between the end of the
 previous count and the end of this one, whatever candidate the read was for,
 or when a first pass of the counted candidate into a row waits for that row of
-the previous candidate to leave the row bus, either from the cycle in which
-the candidate's first window leaves or, before that, while ``rb_ready`` holds
-back a row or header of the previous candidate. Before the first window
-leaves, a first pass that waits while the previous candidate's rows are
-accumulated and sent is the normal gap between candidates and leaves the count
+the previous candidate to be loaded for the row bus, either from the cycle in
+which the candidate's first window leaves or, before that, while ``rb_ready``
+holds back a beat on the row bus and the next beat is ready behind it. The
+next beat is ready when it is a header, or a row of a candidate whose rows
+have all been accumulated. Any other wait of a first pass before the first
+window leaves is the normal gap between candidates and leaves the count
 undisturbed. ``L16_READS`` keeps the undisturbed and all counts apart.
 
 Decoder choice

@@ -432,13 +432,15 @@ because the first is sent before its rows are read. The reference model gives
 these spacings in the section Header spacing below. A count is disturbed when
 a demapper write refuses a ring read between the end of the previous count and
 the end of this one, or when a first pass of the candidate waits for a row of
-the previous candidate that is still on the row bus, from the cycle in which
+the previous candidate that has not been pushed out, from the cycle in which
 the candidate's first window leaves or, before that, while the skid row is
-full. A wait before the first window leaves is kept by candidate parity until
-that candidate's count starts. Waiting for the previous candidate's rows to be
-accumulated and pushed out is the normal gap, and with the decoders always
-ready the skid row never fills. ``L16_READS`` keeps the largest undisturbed
-and the largest of all counts.
+full. The skid row is full while ``rb_ready`` holds back the beat in the
+output row and the next beat has been pushed behind it; that beat is a header,
+or a row of a candidate whose rows have all been accumulated. A wait before
+the first window leaves is kept by candidate parity until that candidate's
+count starts. Any other wait before the first window leaves is the normal gap,
+and with the decoders always ready the skid row never fills. ``L16_READS``
+keeps the largest undisturbed and the largest of all counts.
 
 The reference model counts the ring cycle by cycle, with the list builder's
 write cycles, and gives the RTL's count exactly in every bench occasion that

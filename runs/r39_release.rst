@@ -2,16 +2,17 @@ r39: release 1.4, the two RTL mends in one layout
 =================================================
 
 Run r39 is one ``make signoff SIGNOFF_FLAGS=--record NUM_THREADS=8`` on a
-clean clone of commit f96056e with an empty build folder, beside the
-project's own sibling folders, so the lock was compared. Against release 1.3
-the commit holds two RTL mends. The selector's read port compares the rank on
-seven bits, which gives the same logic at the delivered 44 entries (synthesis
-gave a byte-identical netlist for that mend alone). The assembler marks a
-level-16 count disturbed when a first pass of its candidate waits, before the
-count starts, for a row that back-pressure holds on the row bus, which adds
-two flops. The layout is a new run of the whole flow, since no ECO script of
-release 1.3 stays outside the build: its ECO stage is the flow's own hold
-repair and runs in every build. Release 1.4 is cut from f96056e.
+clean clone of commit f96056e with an empty build folder, beside the project's
+own sibling folders, so the lock was compared. Against release 1.3 the commit
+holds two RTL mends. The selector's read port compares the rank on seven bits,
+which gives the same logic at the delivered 44 entries (synthesis gave a
+byte-identical netlist for that mend alone). The assembler marks a level-16
+count disturbed when a first pass of its candidate waits for a row of the
+previous candidate, before the count starts, while ``rb_ready`` holds back a
+beat with the next beat ready behind it, which adds two flops. The layout is a
+new run of the whole flow, since no ECO script of release 1.3 stays outside
+the build: its ECO stage is the flow's own hold repair and runs in every
+build. Release 1.4 is cut from f96056e.
 
 Result
 ------

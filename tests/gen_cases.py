@@ -906,8 +906,8 @@ HELD_RESULTS = ((1, 1, 376), (0, 0, 411), (2, 1, 524), (3, 0, 665), (4, 1, 953))
 
 def held_rows(case, buffer):
     """A level-2 candidate and four level-16 ones, with rb_ready and the results at fixed cycles.
-    Candidate 3's first pass into row 1 waits for candidate 2's row 1, which back-pressure holds,
-    so its count is disturbed and bits 7:0 of L16_READS keep the count of the other three."""
+    Candidate 3's first pass into row 1 waits for candidate 2's row 1 while rb_ready holds back a
+    beat with the next one ready behind it, so its count is disturbed and bits 7:0 of L16_READS keep the count of the other three."""
     timed_occasion(case, buffer, coreset(77, 3, True, 3, 2, shift=96), HELD_READY, HELD_RESULTS)
     case.check_l16(L16_STALLED, "first passes held by rows on the bus")
 
