@@ -154,6 +154,10 @@ check-clocks: $(RESULTS_DIR)/6_final.odb
 report-srams: $(RESULTS_DIR)/6_final.odb
 	$(LAYOUT_RUN) flow/report_srams.tcl 2>&1 | tee $(LOG_DIR)/report_srams.log
 
+# worst slacks from the rb_ready pins to the output control's flops and the row gates' enables
+report-ready: $(RESULTS_DIR)/6_final.odb
+	$(LAYOUT_RUN) flow/report_ready.tcl 2>&1 | tee $(LOG_DIR)/report_ready.log
+
 # share of SLVT cells in the final database
 check-cells: $(RESULTS_DIR)/6_final.odb
 	$(LAYOUT_RUN) flow/check_cells.tcl 2>&1 | tee $(LOG_DIR)/check_cells.log

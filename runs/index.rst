@@ -465,3 +465,13 @@ runs compare their main figures with it.
      - 0
      - 14,880
      - 89,109
+   * - `r40 <r40_ready_paths.rst>`_
+     - f6cf0e4 (layout inputs of f96056e)
+     - GDS, ``make report-ready check-clocks``, r39's figures
+     - +50.0
+     - 0
+     - +10.2
+     - 3 at first, 0 after repair
+     - 0
+     - 14,880
+     - 89,109
