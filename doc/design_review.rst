@@ -145,9 +145,10 @@ Testbench runs are named by their plusargs.
        81 entries, not 90, and a candidate has 2, 4 or 8 rows.
      - minor
      - Corrected in the specification, together with the stored payload size
-       A, fill values inserted after descrambling, ``rb_ready`` registered
-       at its pin with a skid row, beats with bank 6 or 7 or a CCE beyond
-       N_CCE dropped, and saturating quality sums.
+       A, fill values inserted after descrambling, a skid row for the beat
+       pushed while ``rb_ready`` holds back the one in the output row, beats
+       with bank 6 or 7 or a CCE beyond N_CCE dropped, and saturating quality
+       sums.
      - setup timing at SS on the routed design, ``+test=stalls +seed=1`` and
        ``+test=abort`` for the skid row, and ``+test=stale`` for dropped
        beats

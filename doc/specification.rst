@@ -249,9 +249,16 @@ against their mean remains.
    * - register to SRAM input
      - (1017.2 - 30 - 30 - 1.1 x 50) / 1.05 - 80
      - about 780 ps
-   * - ``rb_ready`` pin (410 ps outside) to its register
+   * - ``rb_ready`` pin (410 ps outside) to the output control's flops
+       (``rb_valid``, the tag, the skid row's valid flag and the transfer
+       reports and counts kept for dispatch)
      - (1017.2 - 410 - 30 - 30) / 1.05
      - about 520 ps
+   * - ``rb_ready`` pin (410 ps outside) to the enables of the output and
+       skid rows' clock gates, whose clock arrives up to 92 ps before the
+       port registers' mean (run r40)
+     - (1017.2 - 410 - 30 - 30 - 92) / 1.05
+     - about 430 ps
    * - ``res0_*``, ``res1_*`` pins (460 ps outside) to the result register
      - (1017.2 - 460 - 30 - 30) / 1.05
      - about 470 ps
@@ -275,12 +282,19 @@ crosses the same partition boundary and is held to the same 510 ps, and
 is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. In
 ``shift``, every port has 50% of the 10 ns period.
 
-``rb_ready`` is registered at its pin, so the output stage sees the decoder's
-ready one cycle late. The beat sent in that cycle is held in a skid row
-behind the output register and goes out once ready returns. Every output
-leaves a flop directly or through the one reset gate. Hold into the SRAM
-inputs at FF (55 ps in the derated view plus 8 ps) needs hold buffers on the
-756 used inputs (6 x 126). The paths expected to be critical are the bank
+``rb_ready`` is not registered. In the cycle in which it arrives it steers
+the loads of the output and skid rows and the enables of their clock gates.
+A beat transfers on the edge at which ``rb_valid`` and ``rb_ready`` are both
+high, and a beat pushed while ``rb_ready`` holds back the one in the output
+row goes into the skid row (section Row assembler). Release 1.4's layout,
+rebuilt in run r40 from the same inputs with the same figures as run r39,
+gives ``rb_ready`` at SS +120.3 ps of setup slack to the output control's
+flops (at the assembler's ``sending_count_q[1]``), +145.8 ps to the output
+rows' gate enables and +136.7 ps to the skid rows', and at FF +25.1 ps of
+hold slack (at ``done_index_q[3]``), all with extracted parasitics
+(``make report-ready``). Every output leaves a flop directly or through the
+one reset gate. Hold into the SRAM inputs at FF (55 ps in the derated view
+plus 8 ps) needs hold buffers on the 756 used inputs (6 x 126). The paths expected to be critical are the bank
 rotation across the width, the accumulate loop, the selector's compare and
 shift, and that hold repair.
 
