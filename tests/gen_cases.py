@@ -31,6 +31,9 @@ ID_VALUE = 0x42445302
 CNT_DROPPED_BEATS = 0x004
 CNT_DROPPED_OCCASIONS = 0x006
 L16_READS = 0x00E
+# listed offsets of a configuration set: CORESET, MAPPING, LIMITS, ARM, the four words of each
+# search space and SS_MAX_CANDIDATES of each search space
+CONFIG_OFFSETS = [0x00, 0x01, 0x02, 0x03] + list(range(0x10, 0x30)) + list(range(0x30, 0x38))
 
 # occasion result modes of the bench's decoders
 MODE_NORMAL, MODE_TRIP_STALL, MODE_TRIP_STALL_PAIR, MODE_PAIR, MODE_LIMIT_STALL = range(5)
@@ -255,6 +258,12 @@ class Case:
 
     def read(self, addr, expected, mask=0xFFFFFFFF):
         self.host.append(f"read {addr:03x} {expected:08x} {mask:08x}")
+
+    def read_cleared_sets(self):
+        """Read every configuration register of both sets, which a clk reset returns to 0."""
+        for buffer in (0, 1):
+            for offset in CONFIG_OFFSETS:
+                self.read(set_base(buffer) + offset, 0)
 
     def beats(self, beats):
         self.dm.extend(f"beat {hex_words(beat, 32)}" for beat in beats)
@@ -567,6 +576,8 @@ def resets():
     case.read(set_base(0), 0)
     case.read(STATUS, 0x40, 0xFF)
     case.host.append(f"expect {CNT_DROPPED_BEATS:03x} 1")
+    # both sets were written before the reset: every word reads 0 after it
+    case.read_cleared_sets()
 
     # clk reset 2: a register write pending and the demapper streaming
     c = case.occasion(0, long_stream, [uss(0x0C0C, 2, 50, (0, 1, 1, 1, 0), cell_id=4)])
