@@ -96,7 +96,9 @@ Testbench runs are named by their plusargs.
        ``rb_valid`` and ``reg_ack`` fall with the reset.
      - ``+test=resets``, three ``clk`` resets and three ``reg_clk`` resets
        alone in mid-traffic and at handshake phases, each followed by an
-       access in the first cycle after release
+       access in the first cycle after release; after the first ``clk``
+       reset, which follows writes to both sets, every configuration
+       register of both sets is read as 0
    * - R8, configuration race at buffer reopen. The demapper refills a
        released buffer in about 150 cycles, while the host needs about
        1.2 us to write 30 words. If the other occasion ends quickly,

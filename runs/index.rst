@@ -475,3 +475,15 @@ runs compare their main figures with it.
      - 0
      - 14,880
      - 89,109
+   * - `r41 <r41_reset_values.rst>`_
+     - 8e3632e (layout inputs of f96056e)
+     - make signoff from an empty build folder, SIGNOFF PASS, 29 passed,
+       own checks 8 of 8; the bench reads every configuration register
+       after a ``clk`` reset; r39's figures
+     - +50.0 (+55.3 sign-off)
+     - 0
+     - +10.2 (+10.7 sign-off)
+     - 3 at first, 0 after repair
+     - 0
+     - 14,880
+     - 89,109
