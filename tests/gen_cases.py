@@ -29,6 +29,7 @@ DRAIN = 0x001
 ID = 0x000
 ID_VALUE = 0x42445302
 CNT_DROPPED_BEATS = 0x004
+CNT_IGNORED_WRITES = 0x005
 CNT_DROPPED_OCCASIONS = 0x006
 L16_READS = 0x00E
 # listed offsets of a configuration set: CORESET, MAPPING, LIMITS, ARM, the four words of each
@@ -654,6 +655,33 @@ def resets():
         case.host.append(f"epoch {k}")
         case.read(addr, after)
         case.read(STATUS, 0x40, 0x7F)
+
+    # pairs of close clk resets: the ARM write of set 0 is raised one to four reg_clk edges after
+    # the host has seen the first release, and the second reset falls 0.2 to 5.9 ns after reg_req
+    # rises, before the port side can raise the request to the core. The write is performed once
+    # after the second release: set 0 is armed and no write is ignored. The next pair's first
+    # reset clears the arm bit again. The first 40 pairs lie where a core that took the answer to
+    # an earlier hold as the answer to the current one performs the write twice: a first reset of
+    # 15 to 30 ns, which the port side sees and answers before the release, the write one or two
+    # edges after that, and a second reset of 1 to 3 ns within 3 ns of reg_req. The other 24
+    # spread the first reset over 1 to 20 ns and the second over 1 to 10 ns.
+    pairs = random.Random(35)
+    for close in [True] * 40 + [False] * 24:
+        go = case.signal()
+        case.host.append(f"signal {go}")
+        case.resets.append(f"rwait {go}")
+        width = pairs.randrange(15000, 30001) if close else pairs.randrange(1000, 20001)
+        first = case.clk_reset(COND_NONE, pairs.randrange(100, 1000), width)
+        case.host.append(f"epoch {first}")
+        case.host.append(f"delay {8 * pairs.randrange(2 if close else 4)}")
+        case.write(set_base(0) + 3, 1)
+        if close:
+            case.clk_reset(COND_REQ_RISE, pairs.randrange(200, 3001), pairs.randrange(1000, 3001))
+        else:
+            case.clk_reset(COND_REQ_RISE, pairs.randrange(200, 5901), pairs.randrange(1000, 10001))
+        case.read(CNT_IGNORED_WRITES, 0)
+        case.read(set_base(0) + 3, 1)
+        case.read(STATUS, 0x01, 0x03)
     return case
 
 
