@@ -15,11 +15,14 @@ module bds_reg_port (
   input  logic        core_ack,
   input  logic [31:0] core_rdata,
   input  logic        core_hold,
+  input  logic        core_phase,
   output logic        core_answer
 );
 
   logic ack_sync;
   logic hold_sync;
+  logic phase_sync;
+  logic held;
   logic answer_q;
   logic request_q;
   logic ack_q;
@@ -39,26 +42,42 @@ module bds_reg_port (
     .q   (hold_sync)
   );
 
+  bds_sync u_phase_sync (
+    .clk (reg_clk),
+    .d   (core_phase),
+    .q   (phase_sync)
+  );
+
+  // the core holds after a clk reset, or has begun a hold that is not yet answered
+  assign held = hold_sync || phase_sync != answer_q;
+
   // a new access waits until the core has dropped the acknowledge of the last one
-  assign start = reg_req && !request_q && !ack_q && !ack_sync && !hold_sync && !answer_q;
+  assign start = reg_req && !request_q && !ack_q && !ack_sync && !held;
   assign done = request_q && ack_sync;
 
-  // request to the core, dropped when its acknowledge is seen or when the core
+  // Request to the core, dropped when its acknowledge is seen or when the core
   // holds after a clk reset; only an access that reg_ack has not answered is
-  // raised again after the answer
+  // raised again after the hold. The answer returns the hold's phase at an edge
+  // at which the request is low. No request rises at that edge, since the phase
+  // differs from the answer there, nor before the hold is seen to fall after it.
+  // In reset the answer takes the phase while the core does not hold, so that a
+  // request raised in the first cycle after the release starts at once, and 0
+  // while it holds.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_q <= 1'b0;
-      answer_q <= 1'b0;
+      answer_q <= phase_sync && !hold_sync;
       ack_q <= 1'b0;
       reg_rdata <= '0;
     end else begin
       if (start) begin
         request_q <= 1'b1;
-      end else if (done || hold_sync) begin
+      end else if (done || held) begin
         request_q <= 1'b0;
       end
-      answer_q <= hold_sync && !request_q;
+      if (!request_q) begin
+        answer_q <= phase_sync;
+      end
       if (done) begin
         ack_q <= 1'b1;
         reg_rdata <= core_write ? '0 : core_rdata;

@@ -10,6 +10,7 @@ module bds_regs (
   output logic         port_ack,
   output logic [31:0]  port_rdata,
   output logic         port_hold,
+  output logic         port_phase,
   input  logic         port_answer,
   // occasion state
   input  logic [1:0]   filled,
@@ -64,6 +65,7 @@ module bds_regs (
   logic        req_sync;
   logic        answer_sync;
   logic        hold_q;
+  logic        phase_q;
   logic        ack_q;
   logic        access;
   logic        write_access;
@@ -125,17 +127,22 @@ module bds_regs (
     .q   (answer_sync)
   );
 
-  // hold after a reset until the port side has withdrawn its request, so that
-  // a request level from before the reset is never taken as a new access
+  // Hold after a reset until the port side has answered this hold. The port side
+  // answers by returning the hold's phase once its request is low. In every reset
+  // cycle the phase is loaded with the complement of the answer, so an answer to
+  // an earlier hold, or one given earlier in this reset, never matches it, and a
+  // request level from before the answer is never taken as a new access.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_q <= 1'b1;
-    end else if (answer_sync && !req_sync) begin
+      phase_q <= !answer_sync;
+    end else if (answer_sync == phase_q && !req_sync) begin
       hold_q <= 1'b0;
     end
   end
 
   assign port_hold = hold_q;
+  assign port_phase = phase_q;
   assign access = req_sync && !ack_q && !hold_q;
   assign write_access = access && port_write;
   assign offset = port_addr[7:0];

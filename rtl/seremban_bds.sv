@@ -42,6 +42,7 @@ module seremban_bds #(
   logic         port_ack;
   logic [31:0]  port_rdata;
   logic         port_hold;
+  logic         port_phase;
   logic         port_answer;
 
   logic [1:0]   armed;
@@ -177,6 +178,7 @@ module seremban_bds #(
     .core_ack    (port_ack),
     .core_rdata  (port_rdata),
     .core_hold   (port_hold),
+    .core_phase  (port_phase),
     .core_answer (port_answer)
   );
 
@@ -191,6 +193,7 @@ module seremban_bds #(
     .port_ack          (port_ack),
     .port_rdata        (port_rdata),
     .port_hold         (port_hold),
+    .port_phase        (port_phase),
     .port_answer       (port_answer),
     .filled            (filled),
     .active            (active),
