@@ -16,7 +16,7 @@ all: gds views picture
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all ci synth check check-faults check-floorplan check-cells equiv rtl-equiv model-test case-check bench-wide function signoff signoff-run clean FORCE
+.PHONY: all ci synth check check-faults check-floorplan check-cells equiv rtl-equiv model-test case-check bench-wide handshake function signoff signoff-run clean FORCE
 
 # stamps
 # A stage's stamp holds the hashes of its inputs and a line of its settings. It is
@@ -215,7 +215,7 @@ EQUIV_LIB_FILES = $(call liberty_set,LVT RVT SLVT)
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # every step runs, and the last line counts them; the function checks run beside the flow
-CI_STEPS = model-test case-check bench-wide place check check-faults equiv
+CI_STEPS = model-test case-check bench-wide handshake place check check-faults equiv
 
 ci:
 	@mkdir -p $(LOG_DIR)
@@ -255,6 +255,30 @@ bench-wide:
 	  else \
 	    failed=$$((failed + 1)); echo "$$test: failed, see $$log"; \
 	    grep -m 3 '^ERROR' $$log || true; grep '^BENCH FAIL' $$log || tail -n 5 $$log; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# random clk resets against the register handshake, each access checked against the outcomes
+# of the interface's section Reset of one domain (tests/handshake/handshake_tb.sv)
+HANDSHAKE_DIR = $(RESULTS_DIR)/handshake
+# seed:percentage of synchronizer changes made late by one edge
+HANDSHAKE_SEEDS = 1:50 2:50 3:20 4:80 5:0 6:0
+HANDSHAKE_ACCESSES = 3000
+HANDSHAKE_TIMEOUT = 300
+
+handshake:
+	@mkdir -p $(HANDSHAKE_DIR)
+	printf '%s\n' tests/cells/ICGx1_ASAP7_75t_L.v tests/cells/DFFASRHQNx1_ASAP7_75t_L.v $(SRAM_MODEL) \
+	  $(filter-out %/bds_sync.sv,$(VERILOG_FILES)) tests/handshake/bds_sync_random.sv tests/handshake/handshake_tb.sv > $(HANDSHAKE_DIR)/files.f
+	@failed=0; for draw in $(HANDSHAKE_SEEDS); do \
+	  seed=$${draw%:*}; log=$(HANDSHAKE_DIR)/seed$$seed.log; \
+	  timeout $(HANDSHAKE_TIMEOUT) $(call RTL_SIM_RUN,handshake_tb,$(HANDSHAKE_DIR)/files.f,+seed=$$seed +late_pct=$${draw#*:} +accesses=$(HANDSHAKE_ACCESSES)) > $$log 2>&1 || true; \
+	  if grep -q '^HANDSHAKE PASS$$' $$log && ! grep -q '^ERROR' $$log; then \
+	    grep '^seed ' $$log; \
+	  else \
+	    failed=$$((failed + 1)); echo "seed $$seed: failed, see $$log"; \
+	    grep -m 3 '^ERROR' $$log || tail -n 5 $$log; \
 	  fi; \
 	done; \
 	test $$failed -eq 0

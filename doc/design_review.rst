@@ -133,9 +133,9 @@ Testbench runs are named by their plusargs.
        has acknowledged, and the core repeats the access.
      - minor
      - The core leaves reset holding off new accesses until the port side
-       has withdrawn its request and answered (case S4 below).
+       has withdrawn its request and answered this hold (case S4 below).
      - ``+test=resets``, with ``clk`` resets while a register write is
-       pending
+       pending; ``make handshake``
    * - Power above M7. The first plan put straps on M5, which is a signal
        layer.
      - minor
@@ -245,12 +245,21 @@ read the right LLRs in 96 cycles), and the design was fixed at the cause.
        so a set with a cleared configuration is armed and the host's
        rewrites of it are ignored.
      - serious
-     - The core leaves reset holding a flag that crosses to the port side.
-       The port side withdraws its request and answers, the core clears the
-       flag only then, and the port side raises the request again only for
-       an access that ``reg_ack`` has not answered.
+     - The core leaves reset holding a flag that crosses to the port side
+       with a phase that differs from every answer given before the reset's
+       last cycle. The port side withdraws its request and answers by
+       returning the phase, the core clears the flag only on that answer
+       with the request low, and the port side raises the request again
+       only for an access that ``reg_ack`` has not answered, after it has
+       seen the flag fall (Seremban-BDS specification, section Clocks,
+       resets and modes).
      - ``+test=resets``, two 3 ns ``clk`` resets during a write, one before
-       and one after the port side has taken the acknowledge
+       and one after the port side has taken the acknowledge, and 64 pairs
+       of ``clk`` resets a few ``reg_clk`` periods apart with an ``ARM``
+       write pending at the second, each followed by a read of
+       ``CNT_IGNORED_WRITES`` that expects 0; ``make handshake``, random
+       ``clk`` resets against every access's outcome (no ``reg_clk``
+       resets)
    * - S5, one bank four times in a window. In a 3-symbol CORESET with
        N_CCE 48, bundles of 3, R = 6 and shift 0, the level-16 candidate at
        CCE 0 starts with the REGs of CCEs 0, 3, 6 and 9, and the numbering by

@@ -203,14 +203,28 @@ SRAMs see every edge, as without them.
 A ``clk`` reset alone clears the occasion state, the candidate table, the
 counters, the arm bits and the row bus, and empties both buffers. The core
 leaves reset holding a flag, which crosses to the port side through a
-synchronizer. The port side withdraws its request, answers through a second
-synchronizer, and raises the request again only for an access that
-``reg_ack`` has not answered. The core clears the flag once it sees the answer
-with the request low, so it never takes a request level from before the reset
-as a new access, and no access waits for a rising request that does not come.
-A ``reg_clk`` reset alone clears the port side of the handshake. The core then
-sees the request fall and completes its own side, and a write that the core
-has performed stays done. The outcomes at the ports are those of
+synchronizer with a phase bit beside it through another. In every cycle of
+the reset the core loads the phase with the complement of the answer that it
+sees, so no answer given before the last reset cycle, whether to an earlier
+hold or earlier in this reset, equals it. The port side withdraws its
+request while it sees the flag or a phase that it has not answered. Its
+answer returns the phase, through a third synchronizer, at a ``reg_clk`` edge
+at which its request is low. It raises no request at that edge, since the
+phase and the answer differ there, and none until it has seen the flag fall
+after it, and then raises the request again only for an access that
+``reg_ack`` has not answered. The core clears the flag once it sees an answer
+equal to the phase with the request low. It therefore never takes an answer
+to an earlier hold as the answer to the current one, nor a request level from
+before that answer as a new access, whatever the spacing of ``clk`` resets,
+and no access waits for a rising request that does not come. Outside this
+withdrawal the answer equals the phase, and the port side starts an access at
+the first edge after ``reg_req`` rises.
+A ``reg_clk`` reset alone clears the port side of the handshake. While the
+core does not hold, the answer takes the phase during that reset, so a
+request raised in the first cycle after the release starts at once; while it
+holds, the answer is 0 and the port side answers the phase after the release.
+The core sees the request fall and completes its own side, and a write that
+the core has performed stays done. The outcomes at the ports are those of
 Seremban-BDS interface, section Reset of one domain.
 
 Timing budget
