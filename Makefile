@@ -262,9 +262,9 @@ bench-wide:
 # random clk resets against the register handshake, each access checked against the outcomes
 # of the interface's section Reset of one domain (tests/handshake/handshake_tb.sv)
 HANDSHAKE_DIR = $(RESULTS_DIR)/handshake
-# seed:percentage of synchronizer changes made late by one edge
-HANDSHAKE_SEEDS = 1:50 2:50 3:20 4:80 5:0 6:0
-HANDSHAKE_ACCESSES = 3000
+# seed:percentage of the changes within the window that are made late by one edge:window in
+# ns:accesses
+HANDSHAKE_SEEDS = 1:50:0.3:10000 2:80:0.3:10000 3:50:1.0:30000 4:80:1.0:30000 5:0:0:10000 6:0:0:10000
 HANDSHAKE_TIMEOUT = 300
 
 handshake:
@@ -272,8 +272,8 @@ handshake:
 	printf '%s\n' tests/cells/ICGx1_ASAP7_75t_L.v tests/cells/DFFASRHQNx1_ASAP7_75t_L.v $(SRAM_MODEL) \
 	  $(filter-out %/bds_sync.sv,$(VERILOG_FILES)) tests/handshake/bds_sync_random.sv tests/handshake/handshake_tb.sv > $(HANDSHAKE_DIR)/files.f
 	@failed=0; for draw in $(HANDSHAKE_SEEDS); do \
-	  seed=$${draw%:*}; log=$(HANDSHAKE_DIR)/seed$$seed.log; \
-	  timeout $(HANDSHAKE_TIMEOUT) $(call RTL_SIM_RUN,handshake_tb,$(HANDSHAKE_DIR)/files.f,+seed=$$seed +late_pct=$${draw#*:} +accesses=$(HANDSHAKE_ACCESSES)) > $$log 2>&1 || true; \
+	  IFS=: read -r seed late window accesses <<< "$$draw"; log=$(HANDSHAKE_DIR)/seed$$seed.log; \
+	  timeout $(HANDSHAKE_TIMEOUT) $(call RTL_SIM_RUN,handshake_tb,$(HANDSHAKE_DIR)/files.f,+seed=$$seed +late_pct=$$late +late_window=$$window +accesses=$$accesses) > $$log 2>&1 || true; \
 	  if grep -q '^HANDSHAKE PASS$$' $$log && ! grep -q '^ERROR' $$log; then \
 	    grep '^seed ' $$log; \
 	  else \

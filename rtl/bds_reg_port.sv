@@ -60,13 +60,13 @@ module bds_reg_port (
   // raised again after the hold. The answer returns the hold's phase at an edge
   // at which the request is low. No request rises at that edge, since the phase
   // differs from the answer there, nor before the hold is seen to fall after it.
-  // In reset the answer takes the phase while the core does not hold, so that a
-  // request raised in the first cycle after the release starts at once, and 0
-  // while it holds.
+  // In reset the request and the answer are 0, and the core, seeing the reset,
+  // sets its phase to 0 unless it holds, so that a request raised in the first
+  // cycle after the release starts at once.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_q <= 1'b0;
-      answer_q <= phase_sync && !hold_sync;
+      answer_q <= 1'b0;
       ack_q <= 1'b0;
       reg_rdata <= '0;
     end else begin

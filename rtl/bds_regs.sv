@@ -12,6 +12,7 @@ module bds_regs (
   output logic         port_hold,
   output logic         port_phase,
   input  logic         port_answer,
+  input  logic         port_rst_n,
   // occasion state
   input  logic [1:0]   filled,
   input  logic [1:0]   active,
@@ -64,6 +65,7 @@ module bds_regs (
 
   logic        req_sync;
   logic        answer_sync;
+  logic        port_run_sync;
   logic        hold_q;
   logic        phase_q;
   logic        ack_q;
@@ -127,15 +129,27 @@ module bds_regs (
     .q   (answer_sync)
   );
 
+  // the port side's reset, asserted at once with reg_rst_n
+  bds_sync u_port_reset_sync (
+    .clk (clk),
+    .d   (port_rst_n),
+    .q   (port_run_sync)
+  );
+
   // Hold after a reset until the port side has answered this hold. The port side
   // answers by returning the hold's phase once its request is low. In every reset
   // cycle the phase is loaded with the complement of the answer, so an answer to
   // an earlier hold, or one given earlier in this reset, never matches it, and a
-  // request level from before the answer is never taken as a new access.
+  // request level from before the answer is never taken as a new access. While
+  // the port side is in reset its request and its answer are 0: a hold keeps the
+  // phase at 1, to be answered after that release, and otherwise the phase
+  // follows the answer, so that the two stay equal while the core does not hold.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_q <= 1'b1;
       phase_q <= !answer_sync;
+    end else if (!port_run_sync) begin
+      phase_q <= hold_q ? !answer_sync : answer_sync;
     end else if (answer_sync == phase_q && !req_sync) begin
       hold_q <= 1'b0;
     end

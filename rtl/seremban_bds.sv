@@ -195,6 +195,7 @@ module seremban_bds #(
     .port_hold         (port_hold),
     .port_phase        (port_phase),
     .port_answer       (port_answer),
+    .port_rst_n        (port_rst_n),
     .filled            (filled),
     .active            (active),
     .active_buffer     (active_buffer),

@@ -43,8 +43,8 @@ reason = "outside pin; asserts both flops of the reg_clk reset synchronizer at o
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_q", "u_regs.ack_q", "u_regs.hold_q", "u_regs.phase_q", "u_reg_port.answer_q"]
-reason = "four-phase request and acknowledge of the register port, and the hold after a clk reset with its phase and the answer that returns the phase, each a level held until the other side has answered"
+from = ["u_reg_port.request_q", "u_regs.ack_q", "u_regs.hold_q", "u_regs.phase_q", "u_reg_port.answer_q", "u_reg_reset_sync.u_stage2"]
+reason = "four-phase request and acknowledge of the register port, the hold after a clk reset with its phase and the answer that returns the phase, each a level held until the other side has answered, and the port side's reset, which the core reads to keep its phase equal to the answer while that reset holds the answer at 0"
 
 [[crossing]]
 scheme = "qualified"

@@ -14,7 +14,8 @@
 // edge after reg_req rises (Seremban-BDS interface, section Register port), or at the sixth
 // where a synchronizer may be late.
 // Every synchronizer is modelled by tests/handshake/bds_sync_random.sv, which makes a change
-// late by one edge at random, so that synchronizers side by side disagree for an edge.
+// that comes less than 0.3 ns before an edge late by one edge at random, so that
+// synchronizers whose inputs change together may disagree for an edge.
 // reg_clk resets fall only between accesses, one before about one access in twenty, which is
 // requested in the first cycle after the release; they are not drawn during an access.
 //
@@ -30,8 +31,8 @@ module handshake_tb;
 
   logic         clk = 1'b0;
   logic         reg_clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         reg_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         reg_rst_n = 1'b1;
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
   logic [9:0]   reg_addr = '0;
@@ -93,10 +94,11 @@ module handshake_tb;
     return low + int'(xorshift(rng_reset) % 32'(high - low + 1));
   endfunction
 
-  // the synchronizers' draws (tests/handshake/bds_sync_random.sv): a change is late by one
-  // edge in late_pct cases of 100
+  // the synchronizers' draws (tests/handshake/bds_sync_random.sv): a change less than
+  // late_window ns before an edge is late by one edge in late_pct cases of 100
   logic [31:0] rng_sync = 32'h2468_ace1;
   int          late_pct = 50;
+  realtime     late_window = 0.3;
   function automatic bit late_draw();
     return xorshift(rng_sync) % 100 < 32'(late_pct);
   endfunction
@@ -224,7 +226,7 @@ module handshake_tb;
       foreach (written[i]) begin
         if (written[i] != value)
           other++;
-        else if (last_fall > requested && written_at[i] < last_fall)
+        else if (last_fall > requested && written_at[i] <= last_fall)
           n_before++;
         else
           n_after++;
@@ -290,26 +292,34 @@ module handshake_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("accesses=%d", accesses));
     void'($value$plusargs("late_pct=%d", late_pct));
+    void'($value$plusargs("late_window=%f", late_window));
     rng_reset = rng_reset ^ 32'(seed * 32'h9e37_79b9);
     rng_host = rng_host ^ 32'(seed * 32'h85eb_ca6b);
     rng_sync = rng_sync ^ 32'(seed * 32'hc2b2_ae35);
     void'(xorshift(rng_reset));
     void'(xorshift(rng_host));
     reg_offset = host_pick(0, 8137) / 1000.0;
-    // both resets from time 0
-    #40.3;
-    reg_rst_n = 1'b1;
-    #13.7;
+    // both resets fall together at 0.05 ns, so that the reset synchronizers' cell models see
+    // the fall, and each stays low for about one period of its own clock, the shortest that
+    // the interface allows, so that rst_n rises before the port side is reset
+    #0.05;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #1.1;
     rst_n = 1'b1;
     last_release = $realtime;
+    #(REG_PERIOD + reg_offset - 1.1);
+    reg_rst_n = 1'b1;
     repeat (4) @(posedge reg_clk);
+    if ($isunknown({dut.u_regs.hold_q, dut.u_reg_port.answer_q}))
+      fail($sformatf("the hold flag or the answer is unknown after the power-up resets: %b %b", dut.u_regs.hold_q, dut.u_reg_port.answer_q));
     fork
       reset_thread();
     join_none
     host_thread(accesses);
     finished = 1'b1;
-    $display("seed %0d, late %0d%%: %0d accesses, %0d clk resets, %0d reg_clk resets; %0d with no reset (%0d timed), %0d answered within 3 edges of a reset, %0d across one",
-             seed, late_pct, accesses, resets, reg_resets, checked, timed, early, crossed);
+    $display("seed %0d, late %0d%% within %0.1f ns: %0d accesses, %0d clk resets, %0d reg_clk resets; %0d with no reset (%0d timed), %0d answered within 3 edges of a reset, %0d across one",
+             seed, late_pct, late_window, accesses, resets, reg_resets, checked, timed, early, crossed);
     if (errors == 0)
       $display("HANDSHAKE PASS");
     else
