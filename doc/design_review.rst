@@ -251,15 +251,16 @@ read the right LLRs in 96 cycles), and the design was fixed at the cause.
        returning the phase, the core clears the flag only on that answer
        with the request low, and the port side raises the request again
        only for an access that ``reg_ack`` has not answered, after it has
-       seen the flag fall (Seremban-BDS specification, section Clocks,
-       resets and modes).
+       seen the flag fall. During a ``reg_clk`` reset the core keeps the
+       phase equal to the answer unless it holds (Seremban-BDS
+       specification, section Clocks, resets and modes).
      - ``+test=resets``, two 3 ns ``clk`` resets during a write, one before
        and one after the port side has taken the acknowledge, and 64 pairs
        of ``clk`` resets a few ``reg_clk`` periods apart with an ``ARM``
        write pending at the second, each followed by a read of
        ``CNT_IGNORED_WRITES`` that expects 0; ``make handshake``, random
-       ``clk`` resets against every access's outcome (no ``reg_clk``
-       resets)
+       ``clk`` resets and synchronizers made late at random against every
+       access's outcome, with ``reg_clk`` resets only between accesses
    * - S5, one bank four times in a window. In a 3-symbol CORESET with
        N_CCE 48, bundles of 3, R = 6 and shift 0, the level-16 candidate at
        CCE 0 starts with the REGs of CCEs 0, 3, 6 and 9, and the numbering by

@@ -219,13 +219,17 @@ before that answer as a new access, whatever the spacing of ``clk`` resets,
 and no access waits for a rising request that does not come. Outside this
 withdrawal the answer equals the phase, and the port side starts an access at
 the first edge after ``reg_req`` rises.
-A ``reg_clk`` reset alone clears the port side of the handshake. While the
-core does not hold, the answer takes the phase during that reset, so a
-request raised in the first cycle after the release starts at once; while it
-holds, the answer is 0 and the port side answers the phase after the release.
-The core sees the request fall and completes its own side, and a write that
-the core has performed stays done. The outcomes at the ports are those of
-Seremban-BDS interface, section Reset of one domain.
+A ``reg_clk`` reset alone clears the port side of the handshake, and its
+answer is 0 while the reset lasts. The core reads that reset through a
+fourth synchronizer. While it sees that reset, the core loads the phase with
+the answer that it sees if it does not hold, so that the two are equal again
+when the port side starts the first access after the release, and with the
+complement of that answer, 1 once the 0 has arrived, if it holds, to be
+answered after the release. The core sees the request fall and completes its
+own side, and a write that the core has performed stays done. At power-up
+both resets fall together, and the phase and the answer are known once the
+port side has taken its reset, even where ``rst_n`` rises first. The outcomes
+at the ports are those of Seremban-BDS interface, section Reset of one domain.
 
 Timing budget
 =============
