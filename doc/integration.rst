@@ -8,13 +8,34 @@ on a 512-bit row bus along its south edge, takes their results and the host's
 register port on its east edge, and holds six SRAMs along its north edge. The
 modem carries one instance.
 
-Every figure names its run. The figures come from run r39, one
-``make signoff`` on a clean clone of commit f96056e with an empty build
-folder, and release 1.4 is built from it. Figures that r39 did not measure
-name their own run: release 1.3's run r35 (commit 2e503e3), release 1.2's run
-r28 (commit 1fafbdf), the views of run r10 (release 1.0, commit 00a51e5) or
-the earlier layout of run r06. The tables of pins are generated from r39's
-routed database and are rewritten by ``make integration-tables``.
+Every figure names its run. The figures come from run r43, one
+``make signoff`` on a clean clone of commit 02e362e with an empty build
+folder, and release 1.5 is built from it. Figures that r43 did not measure
+name their own run: release 1.4's run r39 (commit f96056e), release 1.3's run
+r35 (commit 2e503e3), release 1.2's run r28 (commit 1fafbdf), the views of
+run r10 (release 1.0, commit 00a51e5) or the earlier layout of run r06. The
+tables of pins are generated from r43's routed database and are rewritten by
+``make integration-tables``.
+
+Change against release 1.4
+--------------------------
+
+Release 1.5 mends the register port's handshake after a ``clk`` reset and is
+laid out again. The core's hold flag now carries a phase that the port side
+returns as its answer, and the core reads the port side's reset, so that an
+access pending when ``rst_n`` falls is performed exactly once however closely
+``clk`` resets follow each other (Seremban-BDS specification, section
+Clocks, resets and modes). Before, a ``clk`` reset that ended within about
+three ``reg_clk`` periods of the core's clearing of its flag after an earlier
+one could let an access be performed twice, so that an ``ARM`` write was
+counted in ``CNT_IGNORED_WRITES`` or a counter was cleared twice. The outcomes
+and latencies of Seremban-BDS interface, sections Register port and Reset of
+one domain, are unchanged. The mend adds five flops: the phase, its
+synchronizer on the port side, and the core's synchronizer of the port side's
+reset, with chain 16 growing from 82 to 84 flops. Ports, pins, outline,
+supply straps and the register map are unchanged, r43's LEF is the same file
+as r39's, and ``ID`` still reads 0x42445302. The parent sees a new netlist,
+new timing models and new parasitics, and the figures below.
 
 Change against release 1.3
 --------------------------
@@ -39,13 +60,13 @@ bank's ``ce_in``. Most register groups that were clocked on every edge in
 release 1.2 now stand behind clock gates on their load conditions, in the
 enumerator, dispatch, the selector, the register block, the quality table,
 the list builder and the row assembler (Seremban-BDS specification, sections
-Clocks, resets and modes, and Clock tree). The routed netlist of r39 holds 520
+Clocks, resets and modes, and Clock tree). The routed netlist of r43 holds 520
 clock gates, six of them at the SRAMs, against 422 in r28.
 
 The RTL is designed to be cycle-exact against release 1.2, which means that
 every output takes the same value in every cycle for the same inputs. Ports,
 pins, outline, supply straps, the interface and the register map are
-unchanged, and r39's LEF is the same file as r28's and r35's. ``ID`` still reads
+unchanged, and r43's LEF is the same file as r28's, r35's and r39's. ``ID`` still reads
 0x42445302. In four-state simulation some gated registers hold a known value
 after power-up where release 1.2 held x until their first load, and no port
 is x where release 1.2 was known.
@@ -65,43 +86,51 @@ changed. Release 1.2's power was measured in r28 before the workload gained
 its back-to-back section, and on the current workload the layout of r28
 reads 41.51 mW, of which 13.78 mW is logic (run r31).
 
-.. list-table:: Layout figures of releases 1.2, 1.3 and 1.4
+.. list-table:: Layout figures of releases 1.2 to 1.5
    :header-rows: 1
 
    * - Figure
      - r28 (release 1.2)
      - r35 (release 1.3)
      - r39 (release 1.4)
+     - r43 (release 1.5)
    * - setup slack at SS, hold slack at FF, after extraction
      - +57.7 ps, +11.6 ps
      - +40.5 ps, +9.4 ps
      - +55.3 ps, +10.7 ps
+     - +81.1 ps, +9.5 ps
    * - ``clk`` insertion at SS, mean and port registers from the mean
      - 298.6 ps, within 14.5 ps
      - 287.7 ps, within 22.3 ps
      - 297.9 ps, within 22.1 ps
+     - 291.4 ps, within 25.7 ps
    * - ``reg_clk`` insertion at SS, mean
      - 140.2 ps
      - 135.1 ps
      - 143.0 ps
+     - 136.9 ps
    * - cells after routing, without macros, taps and fill, and their SLVT
        share
      - 90,744, 2.96%
      - 89,039, 2.41%
      - 89,109, 2.23%
+     - 88,950, 2.23%
    * - power on the workload at TT (estimate)
      - 40.83 mW (41.51 mW on the current workload, r31)
      - 22.59 mW
      - 22.30 mW
+     - 22.16 mW
    * - logic power, that is clock network, registers and combinational
        logic (estimate)
      - 13.17 mW (13.78 mW on the current workload, r31)
      - 8.52 mW
      - 8.23 mW
+     - 8.10 mW
    * - static drop of the block alone, VDD and VSS (estimate)
      - 6.90 mV, 5.53 mV
      - 3.46 mV, 4.05 mV
      - 4.28 mV, 3.20 mV
+     - 4.23 mV, 4.33 mV
 
 Macro
 -----
@@ -115,19 +144,19 @@ Macro
    * - outline
      - 245.376 x 153.360 um (37,631 um2), a rectangle of 1.6:1, fixed at RTL
        freeze
-     - r39
+     - r43
    * - core inside the outline
      - 241.056 x 149.040 um (35,927 um2), 2.160 um from every die edge
-     - r39
+     - r43
    * - orientation
      - R0 only, as the LEF gives it
      -
    * - signal layers
      - M2 to M7 inside, pins on M4 and M5
-     - r39
+     - r43
    * - supply layers
      - rails on M1 and M2, straps on M8 and M9, supply pins on M9
-     - r39
+     - r43
 
 The macro must be placed in R0. The row bus on the south edge faces the
 decoders, which abut it, and lane 0 must stay at the west end, so neither
@@ -192,7 +221,7 @@ steps differ from the mean pitch by a few nanometres.
 
 .. pin table begin
 
-.. generated by flow/pin_table.py from /work/r38/build/seremban_bds/6_final.def and rewritten by make integration-tables
+.. generated by flow/pin_table.py from build/seremban_bds/6_final.def and rewritten by make integration-tables
 
 .. list-table:: Signal pins (um from the die's lower-left corner)
    :header-rows: 1
@@ -334,43 +363,43 @@ the block's clock pin.
      - Run
    * - ``clk``
      - SS
-     - 297.9
-     - 283.0 to 327.0
-     - within 22.1 (853 registers)
-     - r39
+     - 291.4
+     - 271.5 to 322.3
+     - within 25.7 (854 registers)
+     - r43
    * - ``clk``
      - FF
-     - 183.4
-     - 173.2 to 199.6
-     - within 9.9
-     - r39
+     - 178.9
+     - 168.0 to 200.1
+     - within 13.5
+     - r43
    * - ``reg_clk``
      - SS
-     - 143.0
-     - 139.8 to 145.4
-     - within 3.2 (78 registers)
-     - r39
+     - 136.9
+     - 135.8 to 137.9
+     - within 1.0 (78 registers)
+     - r43
    * - ``reg_clk``
      - FF
-     - 88.6
-     - 86.4 to 91.3
-     - within 2.7
-     - r39
+     - 82.7
+     - 81.5 to 84.1
+     - within 1.5
+     - r43
 
 These are the project's own clock report on the routed database with
 extracted parasitics. The sign-off command's clock check measures the
-arrivals in its own way and gives a ``clk`` mean of 300.6 ps at SS and
-185.7 ps at FF, with port registers within 20.6 ps of the mean. For
-``reg_clk`` it gives 144.2 ps and 89.6 ps (r39). Release 1.2 counted 1,380 port registers of ``clk``
+arrivals in its own way and gives a ``clk`` mean of 292.7 ps at SS and
+180.3 ps at FF, with port registers within 24.9 ps of the mean. For
+``reg_clk`` it gives 137.3 ps and 83.1 ps (r43). Release 1.2 counted 1,380 port registers of ``clk``
 (r28). From release 1.3 on ``rb_ready`` reaches the enables of the skid rows'
 clock gates instead of the skid registers, which are therefore no longer
 port registers.
 
 Each SRAM clock pin is driven by its own clock gate, which hangs on the
 ``clk`` register tree in place of a leaf buffer and opens only in the cycles
-that access its bank. The SRAM clock pins see 314.5 to 324.7 ps at SS and
-194.3 to 201.8 ps at FF, which is 16.6 to 26.7 ps late against the mean at SS
-and 10.9 to 18.4 ps late at FF (r39). In scan shift (``scan_en`` at 1) every
+that access its bank. The SRAM clock pins see 300.7 to 312.0 ps at SS and
+184.1 to 191.9 ps at FF, which is 9.3 to 20.5 ps late against the mean at SS
+and 5.2 to 13.0 ps late at FF (r43). In scan shift (``scan_en`` at 1) every
 clock gate is open, those of the SRAMs included. The port budgets are
 unchanged from release 1.2, and the view constraints carry their reference
 point to the parent, as described under Views.
@@ -477,7 +506,7 @@ kit's ``SDFHx1_ASAP7_75t_L``, whose only output is QN, so each chain inverts
 at every stage. No chain crosses between the clocks, and no chain ends on a
 synchronizer's first stage.
 
-.. list-table:: Scan chains (r39)
+.. list-table:: Scan chains (r43)
    :header-rows: 1
 
    * - Chains
@@ -487,14 +516,14 @@ synchronizer's first stage.
    * - 0 to 15
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
-     - 1,169 or 1,170 each, 18,717 in all
+     - 1,170 each, 18,720 in all
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
-     - 82
+     - 84
 
-A full load takes 1,170 shifts, about 11.7 us at 100 MHz. Run r39's shift
-check pushed a pattern through all 17 chains (18,799 flops, 1,426 shifts) on
+A full load takes 1,170 shifts, about 11.7 us at 100 MHz. Run r43's shift
+check pushed a pattern through all 17 chains (18,804 flops, 1,426 shifts) on
 the routed netlist, and every chain passed.
 
 Resets
@@ -521,8 +550,8 @@ release and waits in the input buffer until its set is armed again. The port
 side of the register port learns of the reset through a synchronizer and
 withdraws its request. Every access pending when ``rst_n`` falls, or
 requested during the reset, is performed exactly once after the release,
-except one whose acknowledge had already been taken, which is never
-performed again.
+however closely ``clk`` resets follow each other, except one whose
+acknowledge had already been taken, which is never performed again.
 
 A ``reg_clk`` reset alone clears only the port side of the handshake.
 ``reg_ack`` falls at once and ``reg_rdata`` is cleared at the next edge. A
@@ -573,10 +602,11 @@ with every strap held ideal over its whole length. The drop along the straps
 themselves therefore belongs to the level above. As an estimate from the
 strap's shape, not from a run, a strap of 1.6 x 149 um has about 93 squares,
 or about 37 ohm at the 0.401 ohm a square that the sign-off analysis takes
-for M9. With r39's 22.3 mW at 0.7 V, about 32 mA spread over 29 straps, and
+for M9. With r43's 22.2 mW at 0.7 V, about 32 mA spread over 29 straps, and
 each strap fed only at its two ends, its middle would drop about 5.2 mV. That
-fits within the 9.7 mV that r39 leaves to the levels above on VDD and the
-10.8 mV on VSS, but leaves the parent less than 5 mV on VDD for its own grid.
+fits within the 9.8 mV that r43 leaves to the levels above on VDD and the
+9.7 mV on VSS, but leaves the parent less than 5 mV on either rail for its
+own grid.
 With every bank accessed in every cycle the block would draw about 36 mW, as
 derived below, and the strap alone would drop about 8.3 mV. The parent should
 therefore feed the straps along their length with V9 from the Pad layer.
@@ -588,40 +618,40 @@ therefore feed the straps along their length with V9 from the Pad layer.
      - Value
      - Run
    * - power on the workload's activity at TT
-     - 22.30 mW, an estimate with the SRAMs on their typical view and no
+     - 22.16 mW, an estimate with the SRAMs on their typical view and no
        glitch power
-     - r39
+     - r43
    * - share of the six SRAMs
      - 14.07 mW, of which 10.8 mW is the specification's 1.8 mW for each
        SRAM
-     - r39
+     - r43
    * - share of the registers, the clock network and the combinational logic
-     - 2.85 mW, 2.96 mW and 2.43 mW, together 8.23 mW of logic
-     - r39
+     - 2.84 mW, 2.90 mW and 2.36 mW, together 8.10 mW of logic
+     - r43
    * - internal, switching and leakage power from the Liberty views of the
        cells and SRAMs, which leave out the 10.8 mW
-     - 7.02 mW, 3.54 mW and 0.94 mW
-     - r39
+     - 6.90 mW, 3.53 mW and 0.93 mW
+     - r43
    * - static drop of the block alone, VDD
-     - 0.611% of 0.7 V, 4.28 mV (estimate, as the power)
-     - r39
+     - 0.604% of 0.7 V, 4.23 mV (estimate, as the power)
+     - r43
    * - static drop of the block alone, VSS
-     - 0.457% of 0.7 V, 3.20 mV (estimate, as the power)
-     - r39
+     - 0.619% of 0.7 V, 4.33 mV (estimate, as the power)
+     - r43
    * - specification's limit per rail, the whole chain
      - 2%, 14 mV at the typical corner (0.7 V, 25 C)
      -
    * - left to the levels above, VDD
-     - 1.389%, about 9.7 mV
-     - r39
+     - 1.396%, about 9.8 mV
+     - r43
    * - left to the levels above, VSS
-     - 1.543%, about 10.8 mV
-     - r39
+     - 1.381%, about 9.7 mV
+     - r43
 
 The drops of the levels add, so the parent's drop from its supply to the
 block's M9 straps, the drop along the straps and any level above the parent
 must together stay within the share left over. The activity comes from the
-testbench's workload run, simulated without cell delays over 20,854 ns in r39.
+testbench's workload run, simulated without cell delays over 20,846 ns in r43.
 It holds eight back-to-back monitoring occasions in CORESETs of 96 and 128
 CCEs with UE-specific and common search spaces, two level-16 candidates read
 with no demapper traffic, and ten back-to-back occasions of 96 CCEs, one for
@@ -642,10 +672,10 @@ each SRAM at the specification's 1.8 mW plus its view's power on the workload,
 
 The SRAMs' power is only what their typical-only view and the
 specification's 1.8 mW for each SRAM give, which is not a sign-off figure,
-so the power and both drops are estimates. In r35 the worst VDD drop lay at
-a ``clk`` leaf buffer near (153.4, 81.8) um, just east of bank 5, and the
-worst VSS drop at a ``clk`` tree buffer near (77.4, 109.1) um, in the channel
-between banks 2 and 3; the places of r39's worst drops were not read.
+so the power and both drops are estimates. In r43 the worst VDD drop lay at
+a ``clk`` leaf buffer near (153.4, 96.9) um, just east of bank 5, and the
+worst VSS drop at a ``clk`` tree buffer near (83.4, 92.9) um, in the channel
+between banks 2 and 3, as in r35.
 
 Views
 -----
@@ -757,14 +787,14 @@ interpolation between load points. Where it is more than 2 ps pessimistic it
 is listed, and beyond 20 ps it fails as a model of another corner or
 database.
 
-In r39 the check passed. The LEF's 798 pins (134 on the east edge and 130
+In r43 the check passed. The LEF's 798 pins (134 on the east edge and 130
 on the west edge on M4, 532 on the south edge on M5, and 29 straps of each
 supply on M9) agree with the routed DEF, and its size equals the die. The
-netlist's 89,115 instances equal the routed DEF's, whose other 112,248 cells
+netlist's 88,956 instances equal the routed DEF's, whose other 109,354 cells
 are fill, decap and tap cells. The sign-off command's parasitics check
-passed at every corner (r39).
+passed at every corner (r43).
 
-.. list-table:: Liberty against the block's own timing (r39)
+.. list-table:: Liberty against the block's own timing (r43)
    :header-rows: 1
 
    * - Arcs
@@ -773,36 +803,36 @@ passed at every corner (r39).
      - Largest difference at FF (ps)
    * - setup
      - 212
-     - +2.09 at ``rb_ready[1]``
-     - +0.81 at ``dm_valid``
+     - +2.19 at ``dm_valid``
+     - +1.19 at ``dm_valid``
    * - hold
      - 210
-     - +3.42 at ``rb_ready[1]``
-     - +2.16 at ``rb_ready[1]``
+     - +5.74 at ``rb_ready[1]``
+     - +5.06 at ``rb_ready[1]``
    * - clock to output, latest
      - 579
-     - +0.93 at ``rb_valid[1]``
-     - +0.69 at ``rb_valid[1]``
+     - +0.97 at ``rb_valid[0]``
+     - +0.47 at ``rb_valid[1]``
    * - clock to output, earliest
      - 579
-     - +0.83 at ``rb_tag[15]``
-     - +0.65 at ``rb_tag[15]``
+     - +0.67 at ``dm_ready``
+     - +0.23 at ``scan_out[14]``
 
 A positive difference is pessimistic, that is the model asks more of the
-parent than the block needs. Seven arcs of r39's models were listed as
-pessimistic by more than 2 ps, at SS the setup of ``dm_valid`` (+2.1 ps) and
-the hold (+3.4 ps) and setup (+2.1 ps) of ``rb_ready[0]`` and
-``rb_ready[1]``, and at FF the hold of both ``rb_ready`` bits (+2.2 ps).
-Each is below the 20 ps at which the check fails. In r35 the largest was
-+13.4 ps and in r28 +2.9 ps. The check keeps each corner's
+parent than the block needs. Five arcs of r43's models were listed as
+pessimistic by more than 2 ps, at SS the setup of ``dm_valid`` (+2.2 ps) and
+the hold of ``rb_ready[0]`` (+5.6 ps) and ``rb_ready[1]`` (+5.7 ps), and at
+FF the hold of ``rb_ready[0]`` (+2.8 ps) and ``rb_ready[1]`` (+5.1 ps). Each
+is below the 20 ps at which the check fails. In r39 the largest was +3.4 ps,
+in r35 +13.4 ps and in r28 +2.9 ps. The check keeps each corner's
 timing of the block in ``build/seremban_bds/check_views``
 (``timing_ss.tsv``, ``timing_ff.tsv``).
 
-``make check-views-faults`` ran on r39's views after the run, and both
+``make check-views-faults`` ran on r43's views after the run, and both
 planted faults were caught. The moved pin (``rb_data[100]``) was reported
 with its LEF shape at x = 48.192 um against the DEF's 47.616 um, and the
 removed arc as a setup arc of ``dm_data[64]`` that the block needs
-(-107.1 ps at SS) and the Liberty lacks. On r28's views the same faults were
+(-109.2 ps at SS) and the Liberty lacks. On r28's views the same faults were
 caught in 36 s. The loop's own failure was shown only on the layout of r06,
 where, with the pin moved by 0 um in a scratch copy of the check, the loop
 stopped with "views check passed with fault pin", as it must. That was not
@@ -814,6 +844,10 @@ repeated on r21, r28 or r35.
    * - Invocation
      - Layout
      - Time
+   * - ``make check-views``, two sessions at one thread, inside
+       ``make signoff``
+     - r43
+     - 180 s
    * - ``make check-views``, two sessions at one thread, inside
        ``make signoff``
      - r39
@@ -851,10 +885,10 @@ timing script change.
 What was checked at hand-off and what was not
 ---------------------------------------------
 
-Run r39 ended in SIGNOFF PASS, with 28 of the sign-off command's checks
+Run r43 ended in SIGNOFF PASS, with 28 of the sign-off command's checks
 passed and none open or failed. The goals passed with them: the level-16
 read-cycle goal at 27, the abort at 4 cycles, the outline, and the power
-goals at 22.30 mW (at most 28.0) and 8.23 mW of logic (at most 12.5). A lone
+goals at 22.16 mW (at most 28.0) and 8.10 mW of logic (at most 12.5). A lone
 level-16 candidate takes 27 read cycles in all 21 CORESET types, which is
 the specification's limit. The lock check compared the project's lock. The
 frozen, antenna, rebuilt, levels, faults and record checks did not apply to
@@ -869,26 +903,26 @@ this run.
    * - whole sign-off command, ``func`` and ``shift``
      - SIGNOFF PASS, 28 checks passed, the level-16 read-cycle goal met at
        27 and both power goals met
-     - r39
+     - r43
    * - setup at SS, hold at FF, after extraction
-     - +55.3 ps and +10.7 ps
-     - r39
+     - +81.1 ps and +9.5 ps
+     - r43
    * - the project's own checks: floorplan, lane placement, clock arrivals,
        SLVT share (2.23%), scan shift, four-state reset
      - all passed
-     - r39
+     - r43
    * - views against the routed database and the block's own timing
-     - passed in 344 s, 1,580 arcs a corner within 2 ps or pessimistic
-     - r39
+     - passed in 180 s, 1,580 arcs a corner within 2 ps or pessimistic
+     - r43
    * - DRC on the judged rules
-     - 0 violations on the run's own draw and nine more, 288 of the 400
+     - 0 violations on the run's own draw and nine more, 286 of the 400
        windows
-     - r39
+     - r43
    * - LVS by tracing metal and vias to the cells' pins
      - passed
-     - r39
+     - r43
 
-.. list-table:: Worst paths after extraction (r39)
+.. list-table:: Worst paths after extraction (r43)
    :header-rows: 1
 
    * - Check
@@ -897,23 +931,33 @@ this run.
      - Path
    * - setup, ``func``
      - SS
-     - +55.3
-     - ``u_enumerator.y_q[2]`` to ``u_enumerator.high_q[23]``
+     - +81.1
+     - ``u_assembler.u_reg_order.e1_offset_q[4]`` to
+       ``u_assembler.u_reg_order.e2_cce_q[4][2]``
    * - hold, ``func`` and ``shift``
      - FF
-     - +10.7
-     - ``u_assembler.gen_lane[35].u_lane.out_q[0]`` to
-       ``u_assembler.u_gold.second_q[14]``
+     - +9.5
+     - ``u_assembler.gen_ring[11].data_q[91]`` to the scan input of
+       ``u_assembler.gen_ring[10].data_q[94]``
    * - setup, ``shift``
      - SS
-     - +170.2
-     - ``u_reg_port.core_addr[8]`` to ``u_regs.gen_counter[1].count_r[12]``
+     - +160.6
+     - ``u_reg_port.core_addr[8]`` to ``u_regs.gen_counter[1].count_r[10]``
+   * - setup to an output, ``func``
+     - SS
+     - +195.5
+     - ``u_reset_sync.u_stage2`` to ``dm_ready``
+   * - hold at an output, ``func``
+     - FF
+     - +33.3
+     - ``u_assembler.gen_lane[56].u_lane.out_q[7]`` to ``rb_data[455]``
+   * - an SRAM's minimum period, ``func``
+     - SS
+     - +860.2
+     - ``u_cce_store.u_bank0.u_ram``
 
-The sign-off reports of r39 list only the worst paths of each group, so the
-output paths and the SRAMs' minimum period were not read for r39. In r35
-the worst setup to an output had +171.7 ps (``rb_valid[0]``), the worst
-hold at an output +38.7 ps (``rb_data[488]``) and an SRAM's minimum period
-+860.2 ps, all well clear.
+The last three rows are the sign-off command's slack items for outputs and
+minimum periods, which the note quoted from r35 up to release 1.4.
 
 Neither of the two worst paths passes through an SRAM. Every path that does
 is timed on the SRAMs' typical-only view with a 10% derate, so its slack is
@@ -928,19 +972,21 @@ The following were not checked or rest on estimates:
 * Timing through the SRAMs, and the power and drop figures, rest on the
   SRAMs' typical-only view, with a 10% derate in timing. The drop was
   analysed at the workload's SRAM access rate only.
-* The DRC deck ran on 80 of the die's 400 windows in r39's own draw, and
-  nine further draws (``--seed`` 1 to 9) on r39's GDS brought the checked
-  windows to 288 of the 400, all passing. The other 112 were not checked on
-  r39's layout. Markers in
-  the rules that stock blocks break too were not judged (42,551 in 14 rules
-  in r39's own draw). The SRAMs are black boxes in DRC and LVS, checked only
+* The DRC deck ran on 80 of the die's 400 windows in r43's own draw, and
+  nine further draws (``--seed`` 1 to 9) on r43's GDS brought the checked
+  windows to 286 of the 400, all passing. The other 114 were not
+  checked on r43's layout. Markers in
+  the rules that stock blocks break too were not judged (43,561 in 15 rules
+  in r43's own draw). The SRAMs are black boxes in DRC and LVS, checked only
   as their LEF pins, and LVS traced metal and vias to the cells' pins without
   device extraction.
 * Equivalence with the RTL was proved with ``scan_en`` at 0 only, without
-  the ``scan_out`` pins, and 13 of its 57,813 compare points rest on 20,000
-  random cycles instead of a proof (r39).
-* The RTL of release 1.4 differs from release 1.3 in ``L16_READS`` by
-  design, and no equivalence with an earlier release was run on it.
+  the ``scan_out`` pins, and 12 of its 57,828 compare points rest on 20,000
+  random cycles instead of a proof (r43).
+* The RTL of release 1.5 differs from release 1.4 in the register handshake
+  after resets, and that of release 1.4 from release 1.3 in ``L16_READS``,
+  both by design, and no equivalence with an earlier release was run on
+  either.
 * Equivalence of release 1.3's RTL with release 1.2 at the ports was proved for the
   SRAM clock gates and the control units' gates, and gave no answer for the
   gates of the list builder and the row assembler (r36). That step rests on

@@ -304,12 +304,11 @@ is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. In
 the loads of the output and skid rows and the enables of their clock gates.
 A beat transfers on the edge at which ``rb_valid`` and ``rb_ready`` are both
 high, and a beat pushed while ``rb_ready`` holds back the one in the output
-row goes into the skid row (section Row assembler). Release 1.4's layout,
-rebuilt in run r40 from the same inputs with the same figures as run r39,
-gives ``rb_ready`` at SS +120.3 ps of setup slack to the output control's
-flops (at the assembler's ``sending_count_q[1]``), +145.8 ps to the output
-rows' gate enables and +136.7 ps to the skid rows', and at FF +25.1 ps of
-hold slack (at ``done_index_q[3]``), all with extracted parasitics
+row goes into the skid row (section Row assembler). Release 1.5's layout,
+run r43, gives ``rb_ready`` at SS +115.4 ps of setup slack to the output
+control's flops (at the assembler's ``sending_count_q[3]``), +139.5 ps to
+the output rows' gate enables and +107.7 ps to the skid rows', and at FF
++40.5 ps of hold slack (at ``done_index_q[0]``), all with extracted parasitics
 (``make report-ready``). Every output leaves a flop directly or through the
 one reset gate. Hold into the SRAM inputs at FF (55 ps in the derated view
 plus 8 ps) needs hold buffers on the 756 used inputs (6 x 126). The paths expected to be critical are the bank
@@ -833,10 +832,10 @@ for the clock pin. The drop analysis still takes the specification's 1.8 mW
 for each SRAM.
 
 The power run on the workload's activity replaces the estimate. Release 1.2
-read 41.51 mW (run r31), 15.9 mW of it in the SRAMs' clock pins. Release 1.4
-reads 22.30 mW (run r39): 14.07 mW in the SRAMs (the specification's 10.8 mW
-and 3.27 mW from their view), 2.96 mW in the clock tree, 2.85 mW in the
-registers and 2.43 mW in the combinational cells, with 0.94 mW of leakage
+read 41.51 mW (run r31), 15.9 mW of it in the SRAMs' clock pins. Release 1.5
+reads 22.16 mW (run r43): 14.07 mW in the SRAMs (the specification's 10.8 mW
+and 3.27 mW from their view), 2.90 mW in the clock tree, 2.84 mW in the
+registers and 2.36 mW in the combinational cells, with 0.93 mW of leakage
 within these. ``flow/power_table.py`` splits a run's power by unit and kind,
 and the run records r31 to r35 give the steps.
 
@@ -875,8 +874,8 @@ The stitching reads the flops in a snake over bands of 16 rows, before the
 clock tree exists, so that successive flops of a chain often hang on
 different clock leaves, many of them behind different clock gates. A QN to
 SI link is a short wire, and where the next flop is clocked later than the
-one before it, shift misses hold at FF: in run r39, 7,994 of the block's
-10,528 hold buffers lead to a scan input. They toggle only with the flop
+one before it, shift misses hold at FF: in run r43, 8,098 of the block's
+10,434 hold buffers lead to a scan input. They toggle only with the flop
 before them and take 0.07 mW of the workload's power. An order by clock leaf after the tree
 took 60% of the hold buffers away but lowered neither the power nor the
 edges left over after global routing's repair, and was not kept

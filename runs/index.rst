@@ -487,3 +487,25 @@ runs compare their main figures with it.
      - 0
      - 14,880
      - 89,109
+   * - `r42 <r42_phase_handshake.rst>`_
+     - 64110b2
+     - make signoff from an empty build folder, SIGNOFF PASS, 28 passed,
+       own checks 8 of 8; the hold flag's phase, first form; not released
+     - +32.5 (+45.0 sign-off)
+     - 0
+     - +11.0 (+10.8 sign-off)
+     - 1 at first, 0 after repair
+     - 0
+     - 15,093
+     - 90,693
+   * - `r43 <r43_release.rst>`_
+     - 02e362e
+     - make signoff from an empty build folder, SIGNOFF PASS, 28 passed,
+       own checks 8 of 8; release 1.5
+     - +70.4 (+81.1 sign-off)
+     - 0
+     - +10.2 (+9.5 sign-off)
+     - 0 at first, 6 after repair
+     - 0
+     - 14,869
+     - 88,950
