@@ -142,6 +142,13 @@ which the command does not judge.
 ``make check-views-faults`` ran on r43's views after the run, and caught both
 planted faults.
 
+After the run, ``signoff run --release -j 6`` on r43's build, with an output
+folder of its own, gave SIGNOFF PASS with 29 checks passed, the record check
+among them comparing r43's figures with ``runs/signoff.csv``
+(``runs/r43_signoff/release.txt``).
+
+CI (``.ci/run``) passed in a clean clone of commit 223ff19 with an empty
+HOME: 9 steps passed, 0 failed, in 385 s, the handshake bench among them.
+
 ``make rtl-equiv`` was not run: the RTL differs from every earlier release by
-design. No ``--release`` run of the sign-off command was made on r43's build
-before the documents were written.
+design.
